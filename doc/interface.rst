@@ -210,7 +210,9 @@ When ``CTRL.ENABLE`` goes to 0, the converter stops at an event boundary. It
 takes the latest event that any layer has begun to forward, lets every layer
 forward up to and including its end word of that event, and discards every
 word after it. An event that was forwarded in part therefore always completes,
-as long as upstream keeps sending. The block is idle once the converter has
+as long as upstream keeps sending. When ``CTRL.ENABLE`` is set again before
+the converter has stopped, the stop completes first and alignment starts
+after it. The block is idle once the converter has
 stopped, every admitted event has left as a trailer and no clear is running.
 
 Road port

@@ -273,8 +273,9 @@ Ordering rules:
   trailer.
 * The roads of one lane leave in increasing pattern address.
 * Between lanes and slices, the order of the roads within an event is free.
-  (In practice the slice drain serves the lowest-numbered lane with a road at
-  its head, and the top merge the lowest-numbered slice.)
+  (In practice the slice drain serves the lane whose head road has the lowest
+  pattern address, the lowest-numbered lane on a tie, and the top merge
+  serves the slices by the same rule.)
 
 Matching
 ~~~~~~~~
@@ -290,7 +291,8 @@ invalid pattern never fires. A road's hit mask lists the layers that hit.
 
 Every lane tests all 512 of its patterns against every admitted event, so an
 event's roads are exactly the firing (slice, lane, address) triples. An event
-can carry at most 600 roads at one event per 636 cycles; a heavier event
+can carry at most 600 roads, spread over its sweep, at one event per 636
+cycles. A heavier event, or one whose roads bunch up in a few addresses,
 still leaves whole, but may cause later events to be refused.
 
 Event admission

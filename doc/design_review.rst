@@ -1,0 +1,189 @@
+Prudhoe-AM design review
+========================
+
+The plan was reviewed before any design work by readers who had no part in
+writing it and were given only the requirements and the plan. They worked
+concrete cases through it (area and pin counts against the floorplan, budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards) and reported only faults they could show with a failing case. Every
+finding below is fixed in *Prudhoe-AM plan* and *Prudhoe-AM interface*.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The lane clock gate closed one cycle after the last push, so the drain
+       could not pop the lane FIFO or its end token. Roads and end tokens
+       waited about 120 cycles for the next sweep, and a token left at the
+       head produced a second end word with wrong event tags.
+     - High
+     - The gate clocks only the pattern counter, the read side and the match
+       pipeline. The FIFOs, end tokens and drain run on the slice's ungated
+       clock.
+     - Bench run ``sweep_edges``: roads at address 511 in every lane, and an
+       event without roads followed by idle cycles
+     - Not yet run
+   * - R2
+     - The row flags were cleared when address 511 left the pattern counter,
+       while patterns 509 to 511 were still being read and matched. Their rows
+       read as empty, and up to 48 roads per event were lost.
+     - High
+     - A sweep ends when the last pattern of the last lane leaves the majority
+       stage. The flags are cleared and the buffer released only then.
+     - Bench run ``sweep_edges``: roads at addresses 509 to 511
+     - Not yet run
+   * - R3
+     - The latency table left out the end word and assumed no queuing. With
+       12 lanes firing at address 511, the roads queue for 11 cycles at the
+       drains and the merge, and the event takes 546 cycles.
+     - Medium
+     - The table counts the end word and leaves 10 cycles spare. Contention is
+       defined and excluded, and the workload places its patterns so that no
+       two roads leave the sweep in the same cycle.
+     - Bench run ``workload``: its latency figure
+     - Not yet run
+   * - R4
+     - Each slice sampled the threshold at its own sweep start. Slices start
+       in different cycles, so a threshold write between two starts split one
+       event between two thresholds.
+     - Medium
+     - ``THRESHOLD`` can be written only while the block is disabled and
+       idle, and any other write is answered with SLVERR.
+     - Bench run ``stall_threshold``: threshold writes while running are
+       refused and change nothing
+     - Not yet run
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - Layer 0 ended each event at offset 600 and layer 1 was empty. A reset
+       released at offset 300 let layer 0's first end word close event N and
+       layer 1's close event N+1, and the block paired them from then on
+       without a flag.
+     - High
+     - The end word carries the upstream event number. After a reset or an
+       enable the converter discards each layer until all six align on one
+       number, and a mismatch while running is flagged in the trailer and
+       counted.
+     - Bench run ``core_reset``: a core reset alone in mid-traffic with
+       skewed layers, and an enable in mid-traffic
+     - Not yet run
+   * - L2
+     - With threshold 1 or with ``road_ready`` low, events arrived faster
+       than they drained. Each slice counted its waiting events on its own,
+       the slice served last overflowed first, and trailers joined end words
+       of different events.
+     - High
+     - The top admits or refuses each event once for all slices, when its
+       first word arrives. A refused event is dropped whole and counted in the
+       next trailer, and a slice holds at most two events.
+     - Bench run ``stall_threshold``: ``road_ready`` held low for several
+       events, and threshold 1
+     - Not yet run
+   * - L3
+     - A pattern read in flight on the configuration bus completed after an
+       AXI reset alone, and its data was returned for the status read issued
+       in the first cycle after the reset.
+     - High
+     - After an AXI reset the ready outputs stay low until the core side has
+       no request outstanding.
+     - Bench run ``axi_reset``: an AXI reset during a configuration read,
+       then a read in the first cycle after the reset
+     - Not yet run
+   * - L4
+     - SRAM contents are random after power-up and survive a reset. Unloaded
+       patterns fired roads (in simulation, X on ``road_valid``), and
+       unwritten map entries turned stubs into random IDs.
+     - High
+     - A clear command, accepted only while the block is disabled,
+       zero-fills every bank and map. Software issues it after power-up.
+     - Bench run ``clear_partial``: part of the patterns and maps loaded
+       after a clear, with SRAM models that start at X
+     - Not yet run
+   * - L5
+     - The fault of R4, reached through a long ``road_ready`` stall.
+     - Medium
+     - As R4.
+     - Bench run ``stall_threshold``
+     - Not yet run
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - B1
+     - A register on every SRAM input pin is 4,560 flip-flops per slice. With
+       the 768 row flags that is about 1,940 um2 of scan flip-flops, and with
+       a hold buffer on each SRAM input about 3,500 um2 of cells. The slice
+       then planned at 155 x 255 um came to 54.4% on the base outline and
+       58.6% narrowed.
+     - High
+     - An SRAM input may be driven through a decode from its register, so a
+       fill write's data and mask are decoded from the registered row and
+       column. Cell area is estimated from register counts, and the outlines
+       are fixed from a trial run after clock tree synthesis and hold repair.
+     - The utilization script on the trial run, for both outlines
+     - Not yet run
+   * - B2
+     - The kit's SRAM views charge 1.345 pJ per clock edge on every clock
+       pin, about 5 mW per bitmap at the core clock, and sign-off adds the
+       specified macro power on top. The IR run would see about twice the
+       planned slice current.
+     - Medium
+     - The flow and sign-off read copies of the SRAM views that the build
+       makes without their power tables, so each macro counts at the
+       specified power. Figures from them are marked as estimates.
+     - The sign-off power and IR drop checks of each partition, with the
+       macro power shown in the report
+     - Not yet run
+   * - B3
+     - The road port bounds an event's roads, but no bound was stated. A
+       heavier event kept its sweep running into the next event's fill.
+     - Medium
+     - The specification states a maximum road count per event, the lane
+       FIFO depth is sized against it, and an event above it may cause a
+       later one to be refused. The workload includes one event at the bound.
+     - Bench run ``workload``: its event interval figure, with one event at
+       the bound
+     - Not yet run
+
+Changes after the review
+------------------------
+
+While the road bound was derived for the plan, it turned out that a drain
+serving the lowest-numbered lane first lets a paused lane wait until every
+lane ahead of it has finished its sweep. Its remaining patterns are then swept
+afterwards, and an event of the bound can take up to 512 cycles plus its road
+count. The plan therefore orders the slice drain and the top merge by pattern
+address first. This changes the architecture and has not had the same review
+yet. The ``workload`` run's event at the bound covers it.

@@ -194,8 +194,8 @@ converter discards all six layers until they are aligned on one event:
    numbers, compared modulo 256 relative to layer 0 as signed 8-bit
    differences.
 3. Each layer goes on discarding up to and including its end word numbered
-   ``E - 1`` and forwards everything from there on. ``STATUS.ALIGNED`` is
-   then 1.
+   ``E - 1`` and forwards everything from there on. ``STATUS.ALIGNED``
+   becomes 1 when the first forwarded word reaches the top.
 
 From then on each layer expects its end words to be numbered ``E``, ``E+1``
 and so on. The forwarded end word always carries the expected number. When the
@@ -401,9 +401,10 @@ Address map
      - random
      - Word w (0 to 2) of pattern p (0 to 511) of lane l, slice s
 
-Every other address, and a pattern word 3 or a lane at or above the number of
-lanes, is answered with DECERR. A write to a read-only register is answered
-with SLVERR.
+Every other address, an address whose bits 1:0 are not 0, and a pattern word
+3 or a lane at or above the number of lanes, is answered with DECERR. DECERR
+ranks ahead of SLVERR. A write to a read-only register is answered with
+SLVERR.
 
 Pattern words:
 
@@ -454,8 +455,10 @@ Resets
 ------
 
 Each reset is asynchronous at the port and active low. It is synchronized in
-its own domain, so its effect starts at once and ends on the second rising
-edge of that domain's clock after the pin rises.
+its own domain and distributed as a registered synchronous reset. The ready
+and valid outputs of the domain fall on the first rising edge of its clock
+after the pin falls, the rest of its logic one edge later, and the logic
+resumes on the third rising edge after the pin rises.
 
 Core reset alone (``core_rst_n`` low):
 

@@ -1,0 +1,176 @@
+// AXI4-Lite slave on axi_clk. It takes one access at a time, a write only
+// when address and data are both valid, and a write ahead of a waiting read.
+// Each access is handed to the core domain as a level request that is held
+// until the core raises its acknowledge, and the response is copied back
+// from registers that the core holds until the request falls.
+module am_axi_slave (
+  input  logic        axi_clk,
+  input  logic        rst_n,
+  input  logic        rst_sync_n,
+
+  // Core side
+  input  logic        core_up,
+  input  logic        core_busy,
+  input  logic        core_ack,
+  input  logic [1:0]  core_resp,
+  input  logic [31:0] core_rdata,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [19:0] req_addr,
+  output logic [31:0] req_wdata,
+
+  // AXI4-Lite
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [19:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [19:0] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp
+);
+
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    READ_ACCEPT,
+    WAIT_CORE,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } state_t;
+
+  state_t      state;
+  logic        write_ready;
+  logic        read_ready;
+  logic        write_valid;
+  logic        read_valid;
+  logic [1:0]  response;
+  logic [31:0] read_data;
+  logic        can_accept;
+
+  // An access is taken only when both domains are out of reset and the core
+  // has finished the previous one. After an AXI reset this keeps the readies
+  // low until a request taken before the reset has been completed.
+  assign can_accept = rst_sync_n && core_up && !core_busy;
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+      write_valid <= 1'b0;
+      read_valid <= 1'b0;
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      response <= 2'd0;
+      read_data <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (can_accept && s_axi_awvalid && s_axi_wvalid) begin
+            state <= WRITE_ACCEPT;
+            write_ready <= 1'b1;
+          end else if (can_accept && s_axi_arvalid) begin
+            state <= READ_ACCEPT;
+            read_ready <= 1'b1;
+          end
+        end
+
+        WRITE_ACCEPT: begin
+          write_ready <= 1'b0;
+          req_write <= 1'b1;
+          if (s_axi_wstrb != 4'b1111) begin
+            state <= WRITE_RESPONSE;
+            write_valid <= 1'b1;
+            response <= RESP_SLVERR;
+          end else begin
+            state <= WAIT_CORE;
+            req_valid <= 1'b1;
+          end
+        end
+
+        READ_ACCEPT: begin
+          read_ready <= 1'b0;
+          req_write <= 1'b0;
+          req_valid <= 1'b1;
+          state <= WAIT_CORE;
+        end
+
+        WAIT_CORE: begin
+          if (!core_up || core_ack) begin
+            req_valid <= 1'b0;
+            write_valid <= req_write;
+            read_valid <= !req_write;
+            state <= req_write ? WRITE_RESPONSE : READ_RESPONSE;
+          end
+          // A core reset drops the access, which is then refused
+          if (!core_up) begin
+            response <= RESP_SLVERR;
+            read_data <= '0;
+          end else if (core_ack) begin
+            response <= core_resp;
+            read_data <= core_rdata;
+          end
+        end
+
+        WRITE_RESPONSE: begin
+          if (s_axi_bready) begin
+            write_valid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        READ_RESPONSE: begin
+          if (s_axi_rready) begin
+            read_valid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // The synchronizer output falls at once, a cycle ahead of rst_n, so
+      // the handshake outputs drop on the first edge of an AXI reset
+      if (!rst_sync_n) begin
+        write_ready <= 1'b0;
+        read_ready <= 1'b0;
+        write_valid <= 1'b0;
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Request address and data
+  always_ff @(posedge axi_clk) begin
+    if (state == WRITE_ACCEPT) begin
+      req_addr <= s_axi_awaddr;
+      req_wdata <= s_axi_wdata;
+    end else if (state == READ_ACCEPT) begin
+      req_addr <= s_axi_araddr;
+    end
+  end
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
+  assign s_axi_bvalid = write_valid;
+  assign s_axi_bresp = response;
+  assign s_axi_rvalid = read_valid;
+  assign s_axi_rresp = response;
+  assign s_axi_rdata = read_data;
+
+endmodule

@@ -1,0 +1,25 @@
+// Reset synchronizer
+module am_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // In test mode the pin goes straight through, so the tester controls reset
+  assign rst_sync_n = scan_mode ? rst_n : second_stage;
+
+endmodule

@@ -442,8 +442,9 @@ Rules for configuration accesses
   shared by all of its lanes and patterns. A write of word 2 writes the
   pattern from the staging register and word 2 at once. So a pattern is
   written as words 0, 1, 2 in any order that ends with 2, and a write of word
-  2 alone stores whatever the staging register last held. Reads return the
-  stored pattern, never the staging register.
+  2 alone stores whatever the staging register last held, which is undefined
+  after power-up. Reads return the stored pattern, never the staging
+  register.
 * The clear command zero-fills every module map and pattern bank, all in
   parallel, in 256 cycles, and ``CLEAR_BUSY`` is 1 until it has ended. While
   it runs the block is not idle. Software must issue it after power-up,

@@ -187,12 +187,13 @@ Event alignment
 After a core reset, and whenever ``CTRL.ENABLE`` goes from 0 to 1, the
 converter discards all six layers until they are aligned on one event:
 
-1. Each layer discards words until its first end word, and records that
-   end word's number ``n_k``.
-2. When all six layers have recorded a number, the first forwarded event is
+1. Each layer discards words and records the number ``n_k`` of the latest
+   end word that it has received.
+2. When all six layers have recorded a number, that is, in the cycle in which
+   the last layer receives its first end word, the first forwarded event is
    ``E = n_max + 2`` (mod 256), where ``n_max`` is the latest of the six
-   numbers, compared modulo 256 relative to layer 0 as signed 8-bit
-   differences.
+   numbers recorded then, compared modulo 256 relative to layer 0 as signed
+   8-bit differences. Every layer is then inside an event before ``E``.
 3. Each layer goes on discarding up to and including its end word numbered
    ``E - 1`` and forwards everything from there on. ``STATUS.ALIGNED``
    becomes 1 when the first forwarded word reaches the top.

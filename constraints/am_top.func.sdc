@@ -1,0 +1,78 @@
+# am_top, functional mode (ps, fF)
+
+# Clocks
+# axi_clk is core_clk divided by two outside the block, with rising edges
+# aligned at the pins, so every crossing between the domains is timed as a
+# synchronous path.
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Held at 0 here and in the flow. SDFH keeps unconditional setup and hold arcs
+# on SI, so the chains and the scan ports are timed and hold-repaired in this
+# mode as well.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Port loads and drivers
+set_load 5 [all_outputs]
+# Timing views are written without drivers, because write_timing_model would
+# fold the clock port's driver into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# Stub interface
+set_input_delay {*}$core -max 380 [get_ports stub_*]
+set_input_delay {*}$core -min 0 [get_ports stub_*]
+
+# Road interface
+set_input_delay {*}$core -max 420 [get_ports road_ready]
+set_input_delay {*}$core -min 0 [get_ports road_ready]
+set_output_delay {*}$core -max 420 [get_ports {road_valid road_data*}]
+set_output_delay {*}$core -min 0 [get_ports {road_valid road_data*}]
+
+# AXI4-Lite slave
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi -max 940 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 940 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# Scan ports
+# Chain 6 is the top's AXI-domain chain. The rest are core_clk chains, most of
+# them passing straight through to a partition, which takes 60% of the period
+# outside its own pins.
+foreach port [get_ports {scan_in* scan_out*}] {
+  set domain [expr {[regexp {\[6\]$} [get_full_name $port]] ? $axi : $core}]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$domain -max 377 $port
+    set_input_delay {*}$domain -min 0 $port
+  } else {
+    set_output_delay {*}$domain -max 377 $port
+    set_output_delay {*}$domain -min 0 $port
+  }
+}
+
+# Resets
+# core_rst_n and axi_rst_n are asynchronous and reach only the reset
+# synchronizers. Each gets a zero input delay in its own domain, so that no
+# port is left without one, then its delay is bounded to one core period and
+# hold is dropped, because the pin does not follow either clock.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

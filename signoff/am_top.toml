@@ -1,0 +1,109 @@
+include = "signoff/am_top.limits.toml"
+design = "designs/am_top.json"
+
+# The full-size bench takes minutes to compile in Verilator.
+patience = 4
+
+# axi_clk is core_clk divided by two with rising edges aligned at the pins.
+# In shift both are driven in phase from the tester.
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/am_top/1_synth.v"
+odb = "build/am_top/6_final.odb"
+gds = "build/am_top/6_final.gds"
+
+# Port budgets beyond the specification's
+# In func the scan ports are timed like registered ports, 40% of the period
+# outside. In shift every port gets the tester's 4 ns. The resets carry a zero
+# input delay and a set_max_delay.
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/am_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/am_top.shift.sdc"]
+
+# Partitions
+[[macro]]
+name = "am_converter"
+lef = "build/am_converter/am_converter.lef"
+gds = "build/am_converter/6_final.gds"
+lib = { slow = "build/am_converter/am_converter_slow.lib", typical = "build/am_converter/am_converter_typical.lib", fast = "build/am_converter/am_converter_fast.lib" }
+
+[[macro]]
+name = "am_slice"
+lef = "build/am_slice/am_slice.lef"
+gds = "build/am_slice/6_final.gds"
+lib = { slow = "build/am_slice/am_slice_slow.lib", typical = "build/am_slice/am_slice_typical.lib", fast = "build/am_slice/am_slice_fast.lib" }
+
+# SRAMs inside the partitions
+# The views are build copies without power tables, so each macro counts at the
+# specification's power alone.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/views/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "build/views/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "build/views/fakeram7_256x32.lib"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each into the two-flop am_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode makes am_reset_sync transparent while shifting, and the tester holds both pins inactive then"

@@ -40,6 +40,7 @@ module am_admit
   logic [REFUSED_BITS-1:0]             refused_run;
   logic [SLICES-1:0][1:0]              held;
   logic [SLICES-1:0]                   release_seen;
+  logic                                word_seen;
 
   logic                                slices_free;
   logic [LAYERS-1:0]                   fresh;
@@ -91,6 +92,7 @@ module am_admit
       release_seen <= '0;
       event_admitted <= 1'b0;
       event_refused <= 1'b0;
+      word_seen <= 1'b0;
       word_forwarded <= 1'b0;
     end else begin
       for (int k = 0; k < LAYERS; k++) begin
@@ -124,7 +126,8 @@ module am_admit
 
       event_admitted <= admit_new;
       event_refused <= new_event && !slices_free;
-      word_forwarded <= |conv_valid;
+      word_seen <= |conv_valid;
+      word_forwarded <= word_seen;
     end
   end
 

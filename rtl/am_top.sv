@@ -54,6 +54,11 @@ module am_top
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
   logic core_reset_n;
+  logic regs_reset_n;
+  logic admit_reset_n;
+  logic merge_reset_n;
+  logic conv_reset_n;
+  logic [SLICES-1:0] slice_reset_n;
   logic axi_reset_n;
   logic core_up;
 
@@ -71,8 +76,18 @@ module am_top
     .rst_sync_n(axi_rst_sync_n)
   );
 
+  // One reset register per consumer
+  // The die is about 700 um wide, so a single register cannot reach every
+  // partition pin and the far end of each band in one cycle. Each copy is
+  // placed beside its consumer, and keep stops synthesis from merging them.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_rst_sync_n;
+    regs_reset_n <= core_rst_sync_n;
+    admit_reset_n <= core_rst_sync_n;
+    merge_reset_n <= core_rst_sync_n;
+    conv_reset_n <= core_rst_sync_n;
+    slice_reset_n <= {SLICES{core_rst_sync_n}};
   end
 
   always_ff @(posedge axi_clk) begin
@@ -146,7 +161,7 @@ module am_top
 
   am_regs u_regs (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(regs_reset_n),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -183,7 +198,7 @@ module am_top
 
   am_converter u_converter (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(conv_reset_n),
     .stub_valid(stub_valid),
     .stub_last(stub_last),
     .stub_data(stub_data),
@@ -214,7 +229,7 @@ module am_top
 
   am_admit u_admit (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(admit_reset_n),
     .conv_valid(conv_ss_valid),
     .conv_last(conv_ss_last),
     .conv_id(conv_ss_id),
@@ -234,7 +249,7 @@ module am_top
 
   am_slice u_slice0 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n[0]),
     .slice_index(2'd0),
     .ss_valid(slice_ss_valid[0]),
     .ss_last(slice_ss_last[0]),
@@ -260,7 +275,7 @@ module am_top
 
   am_slice u_slice1 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n[1]),
     .slice_index(2'd1),
     .ss_valid(slice_ss_valid[1]),
     .ss_last(slice_ss_last[1]),
@@ -286,7 +301,7 @@ module am_top
 
   am_slice u_slice2 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n[2]),
     .slice_index(2'd2),
     .ss_valid(slice_ss_valid[2]),
     .ss_last(slice_ss_last[2]),
@@ -312,7 +327,7 @@ module am_top
 
   am_slice u_slice3 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n[3]),
     .slice_index(2'd3),
     .ss_valid(slice_ss_valid[3]),
     .ss_last(slice_ss_last[3]),
@@ -341,7 +356,7 @@ module am_top
   // road_valid falls on the first edge of a core reset.
   am_road_merge u_road_merge (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(merge_reset_n),
     .port_rst_n(core_up),
     .slice_road_valid(slice_road_valid),
     .slice_road_ready(slice_road_ready),

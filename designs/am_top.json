@@ -21,7 +21,9 @@
       "+test=axi_reset",
       "+test=clear",
       "+test=corners",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=rows",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,6 +49,53 @@ be set once to 3, 4 or 5 after the first synthesis, to bring the slice closest
 to its planned size, and it is not overridden at the instance. At 4 lanes the
 block holds 134 SRAM macros and tests 8,192 patterns per event.
 
+We count cells as the sign-off command counts a level against its planned
+size, that is, without buffers and ties (logic cells). The first synthesis of
+each level (SS corner, LVT and RVT, no scan yet) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - All cells
+     - Flip-flops
+     - Planned
+   * - ``am_slice``, 3 lanes
+     - 19,797
+     - 22,137
+     - 2,733
+     - 22,000
+   * - ``am_slice``, 4 lanes
+     - 23,345
+     - 26,010
+     - 3,264
+     - 22,000
+   * - ``am_slice``, 5 lanes
+     - 27,957
+     - 31,049
+     - 3,795
+     - 22,000
+   * - ``am_converter``
+     - 10,988
+     - 11,932
+     - 2,505
+     - 19,000
+   * - ``am_top``, own logic
+     - 4,506
+     - 4,949
+     - 1,134
+     - 10,000
+
+Four lanes are nearest the planned 22,000 logic cells (1,345 over, against
+2,203 under with three), so ``LANES`` stays at 4. Counted with buffers, three
+lanes would be nearer, and we note that the choice rests on the logic-cell
+count. A lane costs about 4,600 logic cells, most of it the per-lane bitmap
+write decode, the 64:1 row-flag and column selects and the bank read
+multiplexers. The converter and the top come out well under their plans, so
+their outlines are sized from the trial run and not from the plan's
+estimates.
+
 Data flow
 ---------
 
@@ -481,11 +528,14 @@ each slice's ``ss_*`` pins, and its 566 ps are then mostly slack.
 
 The stub ports of the converter use the same 566 ps, of which the block's
 380 ps leave 186 ps for the top's wire from the west edge. The partitions'
-``core_rst_n`` is not registered inside, because it fans out to all registers
-there. It is split 20% outside (189 ps) and 80% inside (724 ps after
-uncertainty), and the top drives it from a register placed at each
-partition's pin. In the shift mode the same 60/40 split applies to the 10 ns
-period.
+``core_rst_n`` leaves a top register with nothing but wire behind it, and
+inside the partition it is registered once and then fans out to every
+register. It is therefore split the other way, 40% outside (377 ps) and 60%
+inside, and the top drives it from a register of its own for each partition,
+placed at that partition's pin. The ``slice_index`` strap is tied at the top
+and is bounded by a 943 ps maximum delay with no hold check. In the shift mode
+every partition port has 5 ns outside, half of the 10 ns period, which covers
+the top's 4 ns tester budget and up to 1 ns of top wiring.
 
 The sign-off command does not judge whether the levels' budgets match, so the
 project's flat timing script checks the whole path across the pin. The top's
@@ -709,9 +759,9 @@ these views are estimates.
 Cells and layers
 ----------------
 
-At most 25% of the cells of each level may be SLVT. Synthesis maps to
-regular-threshold cells. Timing repair may swap in low- and
-super-low-threshold cells, the latter only up to that share.
+At most 25% of the cells of each level may be SLVT. Synthesis maps to LVT
+and RVT cells, with flip-flops, buffers and ties in LVT. Timing repair may
+swap in SLVT cells only up to that share.
 
 .. list-table::
    :header-rows: 1

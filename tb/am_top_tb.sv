@@ -493,10 +493,7 @@ module am_top_tb;
     in_event = 0;
   endfunction
 
-  // Road port monitor. The reset reaches the output registers through the synchronizer and a
-  // registered reset, so outputs are judged from the fourth edge after the pin falls.
-  localparam int RESET_GRACE_EDGES = 3;
-
+  // Road port monitor
   bit road_pending = 0;
   bit [31:0] road_pending_data;
   int core_reset_edges = 0;
@@ -517,11 +514,6 @@ module am_top_tb;
         core_reset_edges++;
       else
         core_low_edges++;
-      if (core_low_edges > RESET_GRACE_EDGES) begin
-        checks++;
-        if (road_valid)
-          fail("road_valid is 1 during the core reset");
-      end
       road_pending = 0;
     end else begin
       if (road_pending && !(road_valid && road_data == road_pending_data))
@@ -572,7 +564,6 @@ module am_top_tb;
 
   always @(posedge axi_clk) begin
     bit in_reset;
-    bit judged;
     in_reset = !axi_rst_n || axi_reset_edges < 2;
     if (!axi_rst_n)
       axi_low_edges++;
@@ -580,19 +571,7 @@ module am_top_tb;
       axi_reset_edges++;
     if (!core_rst_n)
       core_low_axi_edges++;
-    judged = (in_reset && axi_low_edges > RESET_GRACE_EDGES) || (!core_rst_n && core_low_axi_edges > RESET_GRACE_EDGES);
-    if (judged) begin
-      checks++;
-      if (s_axi_awready || s_axi_wready || s_axi_arready)
-        fail($sformatf("AXI ready high during a reset (awready %0d wready %0d arready %0d, axi_rst_n %0d core_rst_n %0d)",
-                       s_axi_awready, s_axi_wready, s_axi_arready, axi_rst_n, core_rst_n));
-    end
     if (in_reset) begin
-      if (axi_low_edges > RESET_GRACE_EDGES) begin
-        checks++;
-        if (s_axi_bvalid || s_axi_rvalid)
-          fail("AXI response valid during the AXI reset");
-      end
       writes_outstanding = 0;
       reads_outstanding = 0;
     end else begin
@@ -614,6 +593,41 @@ module am_top_tb;
         else
           reads_outstanding--;
       end
+    end
+  end
+
+  // Readies and valids of a domain are low from the first rising edge of its clock after its reset
+  // pin falls. They are judged on the falling edge of core_clk, half a cycle after that edge. A pin
+  // that is low from power-up never falls, so there they are judged from the fourth edge, once the
+  // reset has passed the synchronizer and the registered reset.
+  localparam int POWER_UP_EDGES = 3;
+
+  bit axi_pin_fell = 0;
+  bit core_pin_fell = 0;
+
+  always @(negedge axi_rst_n)
+    axi_pin_fell = 1;
+
+  always @(negedge core_rst_n)
+    core_pin_fell = 1;
+
+  always @(negedge core_clk) begin
+    if (!axi_rst_n && axi_low_edges > (axi_pin_fell ? 0 : POWER_UP_EDGES)) begin
+      checks++;
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("AXI handshake high in the AXI reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    if (!core_rst_n && core_low_axi_edges > (core_pin_fell ? 0 : POWER_UP_EDGES)) begin
+      checks++;
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail($sformatf("AXI ready high in the core reset (awready %0d wready %0d arready %0d)", s_axi_awready,
+                       s_axi_wready, s_axi_arready));
+    end
+    if (!core_rst_n && core_low_edges > (core_pin_fell ? 0 : POWER_UP_EDGES)) begin
+      checks++;
+      if (road_valid)
+        fail("road_valid is 1 in the core reset");
     end
   end
 
@@ -1306,6 +1320,7 @@ module am_top_tb;
     placed_pattern_t placed [$];
     int late_offsets [LAYERS] = '{600, 2, 150, 250, 350, 450};
     int ahead_offsets [LAYERS] = '{300, 320, 300 - EVENT_SLOT, 340, 360, 380};
+    int leader_offsets [LAYERS] = '{250, 260, 270, 280, 290, 300 - EVENT_SLOT};
     longint seq;
     longint start;
     bit [31:0] data;
@@ -1407,6 +1422,28 @@ module am_top_tb;
     if (epoch_first[epoch_first.size() - 1] != seq + 7)
       fail($sformatf("bench: alignment gave event %0d, expected %0d", epoch_first[epoch_first.size() - 1], seq + 7));
     end_epoch();
+
+    // Enable with the highest layer one event ahead of all others, its recorded number even
+    seq = last_scheduled_seq + 1;
+    if (seq % 2 == 0)
+      seq++;
+    start = cycle + 800;
+    for (int i = 0; i < 10; i++) begin
+      bench_event event_item = new(seq + i);
+      repeat ($urandom_range(10, 4))
+        event_item.add_hits(model, placed[$urandom_range(placed.size() - 1, 0)].pattern, random_layers(5));
+      for (int k = 0; k < LAYERS; k++)
+        event_item.add_noise(model, k, $urandom_range(6, 0), 0, IDS - 1);
+      event_item.shuffle_stubs();
+      schedule_event(event_item, start + EVENT_SLOT * i, leader_offsets);
+    end
+    wait_until(start + EVENT_SLOT * 3 + 400);
+    enable_block();
+    wait_traffic();
+    checks++;
+    if (epoch_first[epoch_first.size() - 1] != seq + 7)
+      fail($sformatf("bench: alignment gave event %0d, expected %0d", epoch_first[epoch_first.size() - 1], seq + 7));
+    end_epoch();
   endtask
 
   // A read presented while a reset is held must wait for the reset to end and then be answered normally
@@ -1473,6 +1510,44 @@ module am_top_tb;
     axi_cycles(2);
   endtask
 
+  // Access accepted and answered, with its ready held low; the AXI reset then comes with the response
+  // still on the port
+  task automatic reset_with_response_waiting(bit write, bit [19:0] address, bit [31:0] data);
+    int waited = 0;
+    @(negedge core_clk);
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b0;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b0;
+    end
+    do
+      @(posedge axi_clk);
+    while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready));
+    #(200ps);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (!(write ? s_axi_bvalid : s_axi_rvalid) && waited < AXI_TIMEOUT);
+    checks++;
+    if (waited >= AXI_TIMEOUT)
+      fail($sformatf("no response to the access of %05h before the AXI reset", address));
+    if (write && predicted_response(address, 1, data, 4'hF) == OKAY)
+      apply_write(address, data);
+    axi_cycles(3);
+    #(200ps);
+    axi_reset_pulse(2);
+  endtask
+
   // AXI reset alone: during a configuration read, during a write, and in mid-traffic
   task automatic test_axi_reset();
     placed_pattern_t placed [$];
@@ -1521,6 +1596,12 @@ module am_top_tb;
     apply_write(THRESHOLD, 32'd3);
     axi_reset_pulse();
     s_axi_bready = 1'b0;
+    read_check(THRESHOLD);
+
+    // Reset while a response waits for its ready: the response is dropped at the first edge
+    reset_with_response_waiting(0, pattern_address(target.slice, target.lane, target.address, 2), '0);
+    read_check(pattern_address(target.slice, target.lane, target.address, 2));
+    reset_with_response_waiting(1, THRESHOLD, 32'd4);
     read_check(THRESHOLD);
 
     // AXI resets while events flow: the core keeps running and keeps its registers
@@ -1723,6 +1804,7 @@ module am_top_tb;
     for (int w = 0; w < 3; w++)
       write_register(pattern_address(1, 2, 77, w), pattern_word(first, w));
     write_register(pattern_address(1, 2, 77, 0), pattern_word(second, 0));
+    write_register(pattern_address(2, 2, 4, 0), pattern_word(second, 0));
     write_register(pattern_address(2, 0, 5, 1), pattern_word(second, 1));
     for (int w = 0; w < 3; w++)
       read_check(pattern_address(1, 2, 77, w));
@@ -1731,6 +1813,27 @@ module am_top_tb;
     for (int w = 0; w < 3; w++) begin
       read_check(pattern_address(1, 3, 78, w));
       read_check(pattern_address(2, 1, 6, w));
+    end
+
+    // In every slice, words 0 and 1 staged at a stored pattern and at an empty address change neither
+    for (int s = 0; s < SLICES; s++) begin
+      placed_pattern_t stored;
+      pattern_t staged = random_pattern(1, IDS - 1, 50);
+      int lane = (s + 1) % LANES;
+      int empty_address = 400 + 13 * s;
+      stored.slice = s;
+      stored.lane = lane;
+      stored.address = 300 + 41 * s;
+      stored.pattern = random_pattern(1, IDS - 1, 50);
+      load_pattern(stored);
+      write_register(pattern_address(s, lane, stored.address, 0), pattern_word(staged, 0));
+      write_register(pattern_address(s, lane, stored.address, 1), pattern_word(staged, 1));
+      write_register(pattern_address(s, lane, empty_address, 1), pattern_word(staged, 0));
+      write_register(pattern_address(s, lane, empty_address, 0), pattern_word(staged, 1));
+      for (int w = 0; w < 3; w++) begin
+        read_check(pattern_address(s, lane, stored.address, w));
+        read_check(pattern_address(s, lane, empty_address, w));
+      end
     end
   endtask
 
@@ -1851,6 +1954,35 @@ module am_top_tb;
     foreach (sweep_end[i])
       event_item.add_hits(model, sweep_end[i].pattern, random_layers(5));
     schedule_event(event_item, start + 6 * EVENT_SLOT, offsets);
+
+    // Full history on every layer: 16 new IDs, each again from newest to oldest, then one new ID,
+    // which pushes out the oldest, and the oldest again. Bit 0 alternates along the history and
+    // swaps between the two events, so every entry is compared with both values of it.
+    for (int e = 0; e < 2; e++) begin
+      event_item = new(seq + 5 + e);
+      for (int k = 0; k < LAYERS; k++) begin
+        id_t history [$];
+        id_t fresh;
+        while (history.size() < HISTORY_DEPTH + 1) begin
+          id_t id = id_t'($urandom_range(IDS - 1, 0));
+          bit known = 0;
+          id[0] = 1'((history.size() + e) % 2);
+          foreach (history[i])
+            if (history[i] == id)
+              known = 1;
+          if (!known)
+            history.push_back(id);
+        end
+        fresh = history.pop_back();
+        foreach (history[i])
+          event_item.data.add_stub(k, model.stub_for_id(k, history[i]));
+        for (int i = HISTORY_DEPTH - 1; i >= 0; i--)
+          event_item.data.add_stub(k, model.stub_for_id(k, history[i]));
+        event_item.data.add_stub(k, model.stub_for_id(k, fresh));
+        event_item.data.add_stub(k, model.stub_for_id(k, history[0]));
+      end
+      schedule_event(event_item, start + (7 + e) * EVENT_SLOT, offsets);
+    end
     wait_traffic();
     end_epoch();
 
@@ -1975,6 +2107,212 @@ module am_top_tb;
     end
   endtask
 
+  // Two IDs in every row of every layer bitmap, so that the second write of a row meets the first.
+  // Threshold 1 makes the hit mask of every road show each layer's lookup.
+  task automatic test_rows();
+    localparam int EVENTS = 4;
+    localparam int ROWS = IDS / 64;
+    int offsets [LAYERS] = '{200, 205, 210, 215, 220, 225};
+    pattern_t row_pattern [ROWS];
+    longint seq;
+    longint start;
+    allow_refusal = 0;
+    watchdog_cycles = 60000;
+    start_run();
+    load_random_maps(16);
+    write_register(THRESHOLD, 32'd1);
+
+    // Pattern p has its layer k field in row (p + 11 k) mod 64, so every row of every layer has exactly
+    // one field. Every slice holds the same 64 patterns.
+    for (int p = 0; p < ROWS; p++) begin
+      row_pattern[p].valid = 1;
+      for (int k = 0; k < LAYERS; k++) begin
+        row_pattern[p].id[k] = id_t'(64 * ((p + 11 * k) % ROWS) + $urandom_range(63, 0));
+        row_pattern[p].dont_care[k] = 2'($urandom_range(3, 0));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        placed_pattern_t item;
+        item.slice = s;
+        item.lane = (p + s) % LANES;
+        item.address = 32 * (p / LANES) + 7 * s;
+        item.pattern = row_pattern[p];
+        load_pattern(item);
+      end
+    end
+
+    // Per layer, one ID in each row and then a second one in another group of the row. The first
+    // matches the row's field in every other event, the second never does.
+    enable_block();
+    seq = schedule_fillers(new_seq_base(), cycle + 20);
+    start = cycle + 60;
+    for (int e = 0; e < EVENTS; e++) begin
+      bench_event event_item = new(seq + e);
+      for (int k = 0; k < LAYERS; k++) begin
+        id_t first_ids [$];
+        id_t second_ids [$];
+        for (int row = 0; row < ROWS; row++) begin
+          pattern_t owner = row_pattern[(row - 11 * k + 11 * ROWS) % ROWS];
+          int field_group = int'(owner.id[k][5:2]);
+          int first_group = field_group;
+          int second_group;
+          if ((row + k + e) % 2 == 1)
+            while (first_group == field_group)
+              first_group = $urandom_range(15, 0);
+          do
+            second_group = $urandom_range(15, 0);
+          while (second_group == field_group || second_group == first_group);
+          if (first_group == field_group)
+            first_ids.push_back(matching_id(owner.id[k], owner.dont_care[k]));
+          else
+            first_ids.push_back(id_t'(64 * row + 4 * first_group + $urandom_range(3, 0)));
+          second_ids.push_back(id_t'(64 * row + 4 * second_group + $urandom_range(3, 0)));
+        end
+        first_ids.shuffle();
+        second_ids.shuffle();
+        foreach (first_ids[i])
+          event_item.data.add_stub(k, model.stub_for_id(k, first_ids[i]));
+        foreach (second_ids[i])
+          event_item.data.add_stub(k, model.stub_for_id(k, second_ids[i]));
+      end
+      schedule_event(event_item, start + EVENT_SLOT * e, offsets);
+    end
+    wait_traffic();
+    end_epoch();
+  endtask
+
+  // Events whose last end word falls around the end of the previous event's sweep, with a varying
+  // number of roads at the end of that sweep. Then the road port is held low until an event is
+  // refused, and the block is disabled while the refused event's last layer is still to come.
+  task automatic test_back_to_back();
+    localparam int HELD_EVENTS = 4;
+    localparam int LATE_LAYER_OFFSET = 4000;
+    placed_pattern_t tail [$];
+    placed_pattern_t pool [$];
+    int offsets [LAYERS] = '{40, 44, 48, 52, 56, 60};
+    int late_offsets [LAYERS] = '{40, 44, 48, 52, 56, LATE_LAYER_OFFSET};
+    int spacing [$];
+    int tail_percent [5] = '{0, 10, 25, 50, 100};
+    longint seq;
+    longint start;
+    longint refused_seq;
+    bit [31:0] refused_before;
+    bit [31:0] refused_after;
+    allow_refusal = 1;
+    watchdog_cycles = 100000;
+    start_run();
+    load_random_maps(16);
+
+    // Tail: the last four addresses of every lane; pool: patterns earlier in the sweep
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < LANES; l++)
+        for (int a = PATTERNS - 4; a < PATTERNS; a++) begin
+          placed_pattern_t item;
+          item.slice = s;
+          item.lane = l;
+          item.address = a;
+          item.pattern = random_pattern(0, IDS - 1, 0);
+          load_pattern(item);
+          tail.push_back(item);
+        end
+    repeat (24) begin
+      placed_pattern_t item;
+      do begin
+        item.slice = $urandom_range(SLICES - 1, 0);
+        item.lane = $urandom_range(LANES - 1, 0);
+        item.address = $urandom_range(PATTERNS - 8, 0);
+      end while (slot_used(pool, item.slice, item.lane, item.address));
+      item.pattern = random_pattern(0, IDS - 1, 20);
+      load_pattern(item);
+      pool.push_back(item);
+    end
+
+    // Spacings from 490 to 560 cycles, in random order
+    for (int gap = 490; gap <= 560; gap += 2)
+      spacing.push_back(gap);
+    spacing.shuffle();
+    enable_block();
+    seq = schedule_fillers(new_seq_base(), cycle + 20);
+    start = cycle + 60;
+    foreach (spacing[i]) begin
+      bench_event event_item = new(seq + i);
+      int percent = tail_percent[$urandom_range(4, 0)];
+      foreach (tail[t])
+        if ($urandom_range(99, 0) < percent)
+          event_item.add_hits(model, tail[t].pattern, 6'h3F);
+      repeat ($urandom_range(3, 0))
+        event_item.add_hits(model, pool[$urandom_range(pool.size() - 1, 0)].pattern, random_layers(5));
+      for (int k = 0; k < LAYERS; k++)
+        event_item.add_noise(model, k, $urandom_range(4, 0), 0, IDS - 1);
+      event_item.shuffle_stubs();
+      schedule_event(event_item, start, offsets);
+      start += spacing[i];
+    end
+    seq += spacing.size();
+
+    // Pairs in which the second event is complete before the first one's sweep ends, so that its
+    // sweep follows at once. The first carries 0 to 4 roads at the last address, in one slice.
+    for (int pair = 0; pair < 5 * SLICES; pair++) begin
+      for (int i = 0; i < 2; i++) begin
+        bench_event event_item = new(seq + i);
+        if (i == 0)
+          foreach (tail[t])
+            if (tail[t].slice == pair / 5 && tail[t].lane < pair % 5 && tail[t].address == PATTERNS - 1)
+              event_item.add_hits(model, tail[t].pattern, 6'h3F);
+        for (int k = 0; k < LAYERS; k++)
+          event_item.add_noise(model, k, $urandom_range(4, 0), 0, IDS - 1);
+        event_item.shuffle_stubs();
+        schedule_event(event_item, start + 470 * i, offsets);
+      end
+      seq += 2;
+      start += 1070;
+    end
+    start += 1500;
+
+    // Held road port: the first event fills the lane FIFOs, the others are empty
+    wait_until(start - 100);
+    ready_percent = 0;
+    for (int i = 0; i <= HELD_EVENTS; i++) begin
+      bench_event event_item = new(seq + i);
+      if (i == 0)
+        foreach (tail[t])
+          event_item.add_hits(model, tail[t].pattern, 6'h3F);
+      schedule_event(event_item, start + 600 * i, i == HELD_EVENTS ? late_offsets : offsets);
+    end
+    refused_seq = seq + HELD_EVENTS;
+    wait_until(start + 600 * HELD_EVENTS - 60);
+    read_register(REFUSED_COUNT, refused_before);
+    wait_until(start + 600 * HELD_EVENTS + 100);
+    read_register(REFUSED_COUNT, refused_after);
+    ready_percent = 100;
+
+    // Disabled with every admitted event out but the refused one still arriving on its last layer:
+    // the converter has not stopped, so the block is not idle and configuration stays closed
+    if (refused_after == refused_before + 1) begin
+      while (next_seq < refused_seq && cycle < start + 600 * HELD_EVENTS + LATE_LAYER_OFFSET - 400)
+        @(posedge axi_clk);
+      checks++;
+      if (next_seq < refused_seq)
+        fail($sformatf("events up to %0d not out after the road port was released", refused_seq - 1));
+      write_register(CTRL, 32'h0);
+      align_armed = 0;
+      status_check(0, 0, "disabled before the last end word of an event that the converter has begun");
+      write_register(THRESHOLD, 32'd2);
+      read_check(THRESHOLD);
+      while (stubs_pending())
+        @(posedge axi_clk);
+      wait_idle();
+      close_epoch();
+      check_counters();
+      write_register(THRESHOLD, 32'd2);
+      read_check(THRESHOLD);
+    end else begin
+      $display("[%s] event %0d was admitted, so the disable with a refused event in progress is not run", test_name,
+               refused_seq);
+      wait_traffic();
+      end_epoch();
+    end
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -1992,6 +2330,8 @@ module am_top_tb;
       "clear": test_clear();
       "corners": test_corners();
       "random": test_random();
+      "rows": test_rows();
+      "back_to_back": test_back_to_back();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     axi_cycles(20);

@@ -1,0 +1,38 @@
+# am_top settings by stage
+
+# Floorplan
+# The partitions stand in a row between a south and a north band of the
+# top's own logic.
+set site_width 0.054
+set die_width 716.0
+set die_height 287.0
+set core_margin 0.54
+set west_gap 6.0
+set channel 8.0
+set macro_halo {1.0 1.08}
+set tap_distance 25
+set pin_length 0.384
+set road_pin_span 30.0
+set slice_pattern {slice\D*(\d+)}
+
+# Power grid
+set strap_pitch_m5 5.4
+set strap_offset_m5 1.2
+set strap_pitch_m6 5.4
+set strap_offset_m6 1.5
+set strap_pitch_m7 10.8
+set strap_offset_m7 2.0
+
+# Placement
+set tie_separation 2.0
+set place_density 0.55
+set place_padding 1
+set legal_padding 0
+set setup_margin 0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set routing_adjustment 0.25

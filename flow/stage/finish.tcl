@@ -1,0 +1,20 @@
+# Finishing stage: fill, final database and the netlist and DEF for streaming
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$level/setup.tcl
+
+open_stage 5_route 1
+
+# Fill
+# Fillers only: decap cells dropped in after routing can break spacing to
+# the wires around them.
+set primary_tag [dict get $vt_tags [lindex $::env(VT_LIST) 0]]
+filler_placement [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+global_connect
+check_placement -verbose
+
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+report_stage_area 6_final

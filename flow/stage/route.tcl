@@ -1,0 +1,33 @@
+# Routing stage: global route without overflow, repair on its parasitics, detailed route
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$level/setup.tcl
+source flow/$level/clock.tcl
+
+open_stage 4_cts 1
+set_flow_dont_use
+
+# Global route
+# Without -allow_congestion the router stops on any overflow that is left.
+global_route -congestion_iterations 50 \
+  -congestion_report_file [report_dir]/5_route.congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left $legal_padding -right $legal_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_dir]/5_route.incremental.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_route_global
+
+# Detailed route
+detailed_route -output_drc [report_dir]/5_route.drc.rpt -verbose 1
+puts "5_route: [detailed_route_num_drvs] router violations"
+
+save_stage 5_route

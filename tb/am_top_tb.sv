@@ -1514,6 +1514,7 @@ module am_top_tb;
   // still on the port
   task automatic reset_with_response_waiting(bit write, bit [19:0] address, bit [31:0] data);
     int waited = 0;
+    bit [1:0] expected = predicted_response(address, write, data, 4'hF);
     @(negedge core_clk);
     if (write) begin
       s_axi_awaddr = address;
@@ -1541,7 +1542,12 @@ module am_top_tb;
     checks++;
     if (waited >= AXI_TIMEOUT)
       fail($sformatf("no response to the access of %05h before the AXI reset", address));
-    if (write && predicted_response(address, 1, data, 4'hF) == OKAY)
+    else if (write && s_axi_bresp != expected)
+      fail($sformatf("write %05h: %s, expected %s", address, response_name(s_axi_bresp), response_name(expected)));
+    else if (!write && (s_axi_rresp != expected || s_axi_rdata != predicted_read(address)))
+      fail($sformatf("read %05h: %s with %08h, expected %s with %08h", address, response_name(s_axi_rresp),
+                     s_axi_rdata, response_name(expected), predicted_read(address)));
+    if (write && expected == OKAY)
       apply_write(address, data);
     axi_cycles(3);
     #(200ps);
@@ -1828,8 +1834,8 @@ module am_top_tb;
       load_pattern(stored);
       write_register(pattern_address(s, lane, stored.address, 0), pattern_word(staged, 0));
       write_register(pattern_address(s, lane, stored.address, 1), pattern_word(staged, 1));
-      write_register(pattern_address(s, lane, empty_address, 1), pattern_word(staged, 0));
-      write_register(pattern_address(s, lane, empty_address, 0), pattern_word(staged, 1));
+      write_register(pattern_address(s, lane, empty_address, 1), pattern_word(staged, 1));
+      write_register(pattern_address(s, lane, empty_address, 0), pattern_word(staged, 0));
       for (int w = 0; w < 3; w++) begin
         read_check(pattern_address(s, lane, stored.address, w));
         read_check(pattern_address(s, lane, empty_address, w));
@@ -2184,7 +2190,10 @@ module am_top_tb;
   // number of roads at the end of that sweep. Then the road port is held low until an event is
   // refused, and the block is disabled while the refused event's last layer is still to come.
   task automatic test_back_to_back();
+    localparam int PAIR_GAP = 470;
+    localparam int PAIR_SLOT = 1070;
     localparam int HELD_EVENTS = 4;
+    localparam int HELD_SPACING = 600;
     localparam int LATE_LAYER_OFFSET = 4000;
     placed_pattern_t tail [$];
     placed_pattern_t pool [$];
@@ -2261,10 +2270,10 @@ module am_top_tb;
         for (int k = 0; k < LAYERS; k++)
           event_item.add_noise(model, k, $urandom_range(4, 0), 0, IDS - 1);
         event_item.shuffle_stubs();
-        schedule_event(event_item, start + 470 * i, offsets);
+        schedule_event(event_item, start + PAIR_GAP * i, offsets);
       end
       seq += 2;
-      start += 1070;
+      start += PAIR_SLOT;
     end
     start += 1500;
 
@@ -2276,19 +2285,19 @@ module am_top_tb;
       if (i == 0)
         foreach (tail[t])
           event_item.add_hits(model, tail[t].pattern, 6'h3F);
-      schedule_event(event_item, start + 600 * i, i == HELD_EVENTS ? late_offsets : offsets);
+      schedule_event(event_item, start + HELD_SPACING * i, i == HELD_EVENTS ? late_offsets : offsets);
     end
     refused_seq = seq + HELD_EVENTS;
-    wait_until(start + 600 * HELD_EVENTS - 60);
+    wait_until(start + HELD_SPACING * HELD_EVENTS - 60);
     read_register(REFUSED_COUNT, refused_before);
-    wait_until(start + 600 * HELD_EVENTS + 100);
+    wait_until(start + HELD_SPACING * HELD_EVENTS + 100);
     read_register(REFUSED_COUNT, refused_after);
     ready_percent = 100;
 
     // Disabled with every admitted event out but the refused one still arriving on its last layer:
     // the converter has not stopped, so the block is not idle and configuration stays closed
     if (refused_after == refused_before + 1) begin
-      while (next_seq < refused_seq && cycle < start + 600 * HELD_EVENTS + LATE_LAYER_OFFSET - 400)
+      while (next_seq < refused_seq && cycle < start + HELD_SPACING * HELD_EVENTS + LATE_LAYER_OFFSET - 400)
         @(posedge axi_clk);
       checks++;
       if (next_seq < refused_seq)

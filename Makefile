@@ -1,4 +1,4 @@
-# Prudhoe-AM build: synthesis, place and route, sign-off
+# Prudhoe-AM build: synthesis, place and route
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -15,6 +15,7 @@ BUILD := build
 VIEWS_DIR := $(BUILD)/views
 
 include flow/synth.mk
+include flow/ci.mk
 VT_LIST ?= $(SYNTH_VT)
 
 # Levels, short names and build folders

@@ -10,8 +10,11 @@ ci: ci-lock ci-bench ci-flow ci-early ci-own
 ci-lock:
 	signoff lock
 
+# Mutants are drawn at the top, whose bench tests every level
 ci-bench:
-	@for level in $(CI_LEVELS); do \
+	signoff run signoff/am_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/am_top.bench
+	@for level in am_slice am_converter; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(CI_THREADS) \
 	    --out $(CI_OUT)/$$level.bench || exit 1; \
 	done

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with the
+specification's uncertainty and 5% derates (10% on the SRAMs). At placement
+the parasitics are estimated from the placement and the clocks are ideal.
+Overflow and DRC are given once a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - ``6d74193``
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - slice 2,947 um2 cells, converter 1,702, top 676
+   * - R02
+     - ``b255c55``
+     - ``am_slice``
+     - placement
+     - -8.3
+     - -8.3
+     - -14.7
+     -
+     -
+     - 51.5% of 41,552 um2
+   * - R02
+     - ``b255c55``
+     - ``am_converter``
+     - placement
+     - +1.8
+     - 0.0
+     - -10.1
+     -
+     -
+     - 50.0% of 8,151 um2
+   * - R03a
+     - ``3d31df9``
+     - ``am_top``
+     - placement
+     - -172.8
+     - -1,004.8
+     - +12.5
+     -
+     -
+     - 204,220 um2 core
+   * - R03b
+     - ``b255c55``
+     - ``am_top``
+     - placement
+     - -2.7
+     - -5.1
+     - -6.1
+     -
+     -
+     - 87.1% with the partitions
+   * - R04
+     - ``e0082d1``
+     - ``am_top``
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 23 of 30, 17 of 20 caught
+
+Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
+``r03-top-placement.rst``, ``r04-mutants.rst``.

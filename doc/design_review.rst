@@ -30,9 +30,9 @@ Ordinary operation
      - The gate clocks only the pattern counter, the read side and the match
        pipeline. The FIFOs, end tokens and drain run on the slice's ungated
        clock.
-     - Bench run ``sweep_edges``: roads at address 511 in every lane, and an
+     - Bench run ``corners``: roads at address 511 in every lane, and an
        event without roads followed by idle cycles
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - R2
      - The row flags were cleared when address 511 left the pattern counter,
        while patterns 509 to 511 were still being read and matched. Their rows
@@ -40,8 +40,8 @@ Ordinary operation
      - High
      - A sweep ends when the last pattern of the last lane leaves the majority
        stage. The flags are cleared and the buffer released only then.
-     - Bench run ``sweep_edges``: roads at addresses 509 to 511
-     - Not yet run
+     - Bench run ``corners``: roads at addresses 509 to 511
+     - Passes (commit ``e0082d1``)
    * - R3
      - The latency table left out the end word and assumed no queuing. With
        12 lanes firing at address 511, the roads queue for 11 cycles at the
@@ -51,7 +51,7 @@ Ordinary operation
        defined and excluded, and the workload places its patterns so that no
        two roads leave the sweep in the same cycle.
      - Bench run ``workload``: its latency figure
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - R4
      - Each slice sampled the threshold at its own sweep start. Slices start
        in different cycles, so a threshold write between two starts split one
@@ -59,9 +59,9 @@ Ordinary operation
      - Medium
      - ``THRESHOLD`` can be written only while the block is disabled and
        idle, and any other write is answered with SLVERR.
-     - Bench run ``stall_threshold``: threshold writes while running are
+     - Bench run ``backpressure``: threshold writes while running are
        refused and change nothing
-     - Not yet run
+     - Passes (commit ``e0082d1``)
 
 Limits, errors and mode changes
 -------------------------------
@@ -88,7 +88,7 @@ Limits, errors and mode changes
        counted.
      - Bench run ``core_reset``: a core reset alone in mid-traffic with
        skewed layers, and an enable in mid-traffic
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - L2
      - With threshold 1 or with ``road_ready`` low, events arrived faster
        than they drained. Each slice counted its waiting events on its own,
@@ -98,9 +98,9 @@ Limits, errors and mode changes
      - The top admits or refuses each event once for all slices, when its
        first word arrives. A refused event is dropped whole and counted in the
        next trailer, and a slice holds at most two events.
-     - Bench run ``stall_threshold``: ``road_ready`` held low for several
+     - Bench run ``backpressure``: ``road_ready`` held low for several
        events, and threshold 1
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - L3
      - A pattern read in flight on the configuration bus completed after an
        AXI reset alone, and its data was returned for the status read issued
@@ -110,7 +110,7 @@ Limits, errors and mode changes
        no request outstanding.
      - Bench run ``axi_reset``: an AXI reset during a configuration read,
        then a read in the first cycle after the reset
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - L4
      - SRAM contents are random after power-up and survive a reset. Unloaded
        patterns fired roads (in simulation, X on ``road_valid``), and
@@ -118,15 +118,15 @@ Limits, errors and mode changes
      - High
      - A clear command, accepted only while the block is disabled,
        zero-fills every bank and map. Software issues it after power-up.
-     - Bench run ``clear_partial``: part of the patterns and maps loaded
+     - Bench run ``clear``: part of the patterns and maps loaded
        after a clear, with SRAM models that start at X
-     - Not yet run
+     - Passes (commit ``e0082d1``)
    * - L5
      - The fault of R4, reached through a long ``road_ready`` stall.
      - Medium
      - As R4.
-     - Bench run ``stall_threshold``
-     - Not yet run
+     - Bench run ``backpressure``
+     - Passes (commit ``e0082d1``)
 
 Budgets
 -------
@@ -175,7 +175,7 @@ Budgets
        later one to be refused. The workload includes one event at the bound.
      - Bench run ``workload``: its event interval figure, with one event at
        the bound
-     - Not yet run
+     - Passes (commit ``e0082d1``)
 
 Changes after the review
 ------------------------
@@ -185,5 +185,73 @@ serving the lowest-numbered lane first lets a paused lane wait until every
 lane ahead of it has finished its sweep. Its remaining patterns are then swept
 afterwards, and an event of the bound can take up to 512 cycles plus its road
 count. The plan therefore orders the slice drain and the top merge by pattern
-address first. This changes the architecture and has not had the same review
-yet. The ``workload`` run's event at the bound covers it.
+address first. The ``workload`` run's event at the bound covers it.
+
+Event alignment first recorded each layer's first end word. With two events
+of skew a leading layer could pass further end words before the last layer
+sent its first one, and so already be inside the first forwarded event and
+lose part of it. Alignment now records each layer's latest end word.
+
+Both changes were reviewed in the same way as the plan, by a reader who had
+no part in them and got only the requirements and the specification. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - With layer 5 one event behind layer 0 and events every 636 cycles,
+       event N's last end word arrives 1,271 cycles after its first word, its
+       sweep starts after event N+2 reaches admission, and N+2 is refused.
+       One event of skew refuses about one event in three at that rate, two
+       events about half.
+     - High
+     - The specification states that the 636-cycle rate and the road bound
+       hold while each event's words on all six layers lie within one slot,
+       and gives the refusal rates under skew. A third buffer does not fit,
+       because a bitmap holds exactly two.
+     - Bench run ``random`` (skew, with refusals counted against the
+       trailers)
+     - Passes (commit ``e0082d1``); no run yet measures the refusal rate
+   * - C2
+     - With ``road_ready`` low, a lane that fires on patterns 504 to 511 with
+       three FIFO entries taken leaves no entry for its end token, if the
+       token is not counted.
+     - Medium
+     - None needed in the design: the end token goes down the lane pipeline
+       as a 513th slot under the same issue rule, so it always has an entry.
+       The plan now says so.
+     - Not yet covered by a test
+     - Open
+   * - C3
+     - An end word that a layer receives in the cycle in which the last layer
+       sends its first end word: if it were not counted, the layer would have
+       passed end word E-1 already and discard for 256 events.
+     - Low
+     - The specification says that end words of that cycle count, as the
+       converter already did.
+     - Converter unit bench, case of a layer passing end words before layer
+       0's first
+     - Passes
+   * - C4
+     - A wrong number on a layer's end word E-1 kept that layer discarding
+       for 256 events, since discarding ended only on an exact match.
+     - Low
+     - Discarding ends at the first end word numbered E-1 or later, by a
+       signed 8-bit compare.
+     - Not yet covered by a test
+     - Open
+   * - C5
+     - The specification did not say when ``STATUS.ALIGNED`` returns to 0.
+     - Low
+     - It is 0 after a core reset and after each rise of ``ENABLE``, as the
+       RTL already did.
+     - Bench run ``core_reset`` (enables in mid-traffic)
+     - Passes (commit ``e0082d1``)

@@ -192,11 +192,14 @@ converter discards all six layers until they are aligned on one event:
 2. When all six layers have recorded a number, that is, in the cycle in which
    the last layer receives its first end word, the first forwarded event is
    ``E = n_max + 2`` (mod 256), where ``n_max`` is the latest of the six
-   numbers recorded then, compared modulo 256 relative to layer 0 as signed
-   8-bit differences. Every layer is then inside an event before ``E``.
-3. Each layer goes on discarding up to and including its end word numbered
-   ``E - 1`` and forwards everything from there on. ``STATUS.ALIGNED``
-   becomes 1 when the first forwarded word reaches the top.
+   numbers recorded then, including end words that any layer receives in
+   that cycle, compared modulo 256 relative to layer 0 as signed 8-bit
+   differences. Every layer is then inside an event before ``E``.
+3. Each layer goes on discarding up to and including its first end word
+   numbered ``E - 1`` or later (a signed 8-bit compare), and forwards
+   everything from there on. ``STATUS.ALIGNED`` is 0 after a core reset and
+   after each rise of ``ENABLE``, and becomes 1 when the first forwarded word
+   reaches the top.
 
 From then on each layer expects its end words to be numbered ``E``, ``E+1``
 and so on. The forwarded end word always carries the expected number. When the
@@ -313,7 +316,10 @@ Latency is counted from the cycle in which the last stub word of an event
 (the last end word over the six layers) is on ``stub_data`` to the cycle in
 which its trailer is taken from ``road_data``. With ``road_ready`` held at 1,
 and no road or end word waiting at a slice drain or at the top merge, it is at
-most 545 cycles. The block accepts an event every 636 cycles.
+most 545 cycles. The block accepts an event every 636 cycles as long as the
+words of each event on all six layers lie within one 636-cycle slot. Skew
+between layers stretches that window: with one event of skew, about one event
+in three is refused at that rate, and with two events about half.
 
 AXI4-Lite slave
 ---------------

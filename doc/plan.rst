@@ -283,7 +283,8 @@ or one whose roads bunch up, still leaves whole.
 The lane FIFO has 8 entries of 16 bits (end token, 9-bit address, 6-bit hit
 mask). A pattern is issued only while the FIFO entries and the words still in
 the lane pipeline number fewer than 8, so every word in flight has an entry
-waiting for it. Eight entries cover the pipeline and the cycles from push to
+waiting for it. The end token goes down the pipeline as a 513th slot and is
+issued under the same rule, so it always finds its entry. Eight entries cover the pipeline and the cycles from push to
 pop, so a lane that the drain serves in every cycle keeps sweeping even if all
 its patterns fire. The backlog of a
 heavy event therefore waits in the paused sweep and not in the FIFOs. The lane

@@ -132,13 +132,15 @@ module am_conv_align
   end
 
   // Gates
-  // A layer opens once the end word numbered open_after has passed its gate.
+  // A layer opens once an end word numbered open_after or later has passed its
+  // gate. An exact match would leave a layer whose end word came with a wrong
+  // number discarding for 256 events.
   // Until then it keeps the number of every end word that it discards.
   // closed_valid is cleared while stopped, so that a number left from an
   // earlier run or from power-up cannot open a gate.
   always_comb begin
     for (int k = 0; k < LAYERS; k++) begin
-      open[k] = closed_valid[k] && closed_number[k] == open_after;
+      open[k] = closed_valid[k] && 8'(closed_number[k] - open_after) < 8'h80;
       done[k] = 8'(latest - expected_number[k]) >= 8'h80;
       gate_pass[k] = open[k] && (phase == RUN || (phase == STOP && !done[k]));
       accepted[k] = gate_valid[k] && gate_pass[k] && !gate_miss[k];

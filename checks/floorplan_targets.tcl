@@ -1,11 +1,11 @@
 # Floorplan and scan targets of a placed level
 # Run: LEVEL=am_slice ODB=build/am_slice/3_place.odb [VARIANT=narrow]
-#      [CHAINS=build/am_slice/reports/scan_chains.rpt] openroad -no_init -exit checks/floorplan_targets.tcl
+#      [CHAINS=build/am_slice/reports/3_place.scan.rpt] openroad -no_init -exit checks/floorplan_targets.tcl
 
 set level $::env(LEVEL)
 set odb_file $::env(ODB)
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
-set chain_report [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/$level/reports/scan_chains.rpt"}]
+set chain_report [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/$level/reports/3_place.scan.rpt"}]
 set failures 0
 
 proc fail {message} {
@@ -84,13 +84,17 @@ puts [format "floorplan_targets: utilization %.1f%% (cells %.0f um2, macros %.0f
 
 # Macros: inside the core, N or FN, with keep-outs, no overlap
 # The SRAM pins are on one vertical edge, west in N and east in FN. That edge
-# needs a halo or a placement blockage, and no row may run under the macro.
+# needs a halo, a placement blockage, or rows that stop short of it by at least
+# the keep-out width.
+set keep_out_um 0.5
+
 proc keep_out_on_pin_edge {inst} {
   if {[$inst getHalo] ne "NULL"} {
     return 1
   }
   set box [$inst getBBox]
-  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set pins_east [expr {[$inst getOrient] eq "MY"}]
+  set edge [expr {$pins_east ? [$box xMax] : [$box xMin]}]
   foreach blockage [[ord::get_db_block] getBlockages] {
     set area [$blockage getBBox]
     if {([$area xMin] == $edge || [$area xMax] == $edge) &&
@@ -98,7 +102,17 @@ proc keep_out_on_pin_edge {inst} {
       return 1
     }
   }
-  return 0
+  set width [ord::microns_to_dbu $::keep_out_um]
+  set strip_x0 [expr {$pins_east ? $edge : $edge - $width}]
+  set strip_x1 [expr {$pins_east ? $edge + $width : $edge}]
+  foreach row [[ord::get_db_block] getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < $strip_x1 && $strip_x0 < [$area xMax] &&
+        [$area yMin] < [$box yMax] && [$box yMin] < [$area yMax]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc overlaps {first second} {

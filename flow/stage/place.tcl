@@ -32,6 +32,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
+# Repair buffers and ties come without supply connections
+global_connect
+
 check_constraints
 save_stage 3_place
 estimate_parasitics -placement

@@ -228,8 +228,9 @@ findings:
      - None needed in the design: the end token goes down the lane pipeline
        as a 513th slot under the same issue rule, so it always has an entry.
        The plan now says so.
-     - Not yet covered by a test
-     - Open
+     - Bench run ``corners``: a lane fires on 504 to 511 behind full FIFOs
+       with ``road_ready`` low, and the trailer must follow
+     - Passes
    * - C3
      - An end word that a layer receives in the cycle in which the last layer
        sends its first end word: if it were not counted, the layer would have
@@ -246,8 +247,9 @@ findings:
      - Low
      - Discarding ends at the first end word numbered E-1 or later, by a
        signed 8-bit compare.
-     - Not yet covered by a test
-     - Open
+     - Bench run ``core_reset``: layer 3's end word E-1 carries E+3 across
+       the 255/0 wrap
+     - Passes
    * - C5
      - The specification did not say when ``STATUS.ALIGNED`` returns to 0.
      - Low

@@ -31,6 +31,12 @@ package am_model_pkg;
     return {1'b1, 3'(saturated), mismatch, 14'(roads), 5'b00000, tag};
   endfunction
 
+  // Alignment: a layer ends discarding at its first end word numbered E-1 or later, signed 8-bit
+  function automatic bit ends_discard(bit [7:0] number, bit [7:0] first_event);
+    /*verilator no_inline_task*/
+    return $signed(8'(number - first_event + 8'd1)) >= 0;
+  endfunction
+
   function automatic bit [31:0] map_entry(bit valid, int scale, int first);
     /*verilator no_inline_task*/
     return {valid, 10'b0, 5'(scale), 4'b0, 12'(first)};

@@ -385,6 +385,19 @@ module am_top_tb;
     epoch_last.push_back(-1);
     $display("[%s] cycle %0d: layers aligned, first forwarded event %0d (tag %02h)", test_name, cycle, first_seq,
              8'(first_seq));
+    check_discard_end(first_seq);
+  endfunction
+
+  // The scoreboard takes every layer to forward from the first event on. That holds only if each
+  // layer's first end word after its recorded one that ends discarding belongs to the event before.
+  function automatic void check_discard_end(longint first_seq);
+    for (int k = 0; k < LAYERS; k++)
+      for (longint s = align_seq[k] + 1; events.exists(s); s++)
+        if (ends_discard(events[s].end_number[k], 8'(first_seq))) begin
+          if (s != first_seq - 1)
+            fail($sformatf("bench schedule: layer %0d ends discarding at event %0d, not at %0d", k, s, first_seq - 1));
+          break;
+        end
   endfunction
 
   function automatic longint find_seq(bit [7:0] tag);
@@ -1321,6 +1334,7 @@ module am_top_tb;
     int late_offsets [LAYERS] = '{600, 2, 150, 250, 350, 450};
     int ahead_offsets [LAYERS] = '{300, 320, 300 - EVENT_SLOT, 340, 360, 380};
     int leader_offsets [LAYERS] = '{250, 260, 270, 280, 290, 300 - EVENT_SLOT};
+    int even_offsets [LAYERS] = '{300, 310, 320, 330, 340, 350};
     longint seq;
     longint start;
     bit [31:0] data;
@@ -1443,6 +1457,39 @@ module am_top_tb;
     checks++;
     if (epoch_first[epoch_first.size() - 1] != seq + 7)
       fail($sformatf("bench: alignment gave event %0d, expected %0d", epoch_first[epoch_first.size() - 1], seq + 7));
+    end_epoch();
+
+    // Enable with layer 3's end word of event E-1 (tag FE) numbered E+3 (tag 02). The signed compare
+    // across the wrap must end discarding there, so layer 3 forwards from E on. Its end word of E+2
+    // then carries a wrong number, and the later ones must match again, since the expected number
+    // is never resynchronized.
+    seq = last_scheduled_seq + 1;
+    while (8'(seq + 5) != 8'hFE)
+      seq++;
+    start = cycle + 800;
+    for (int i = 0; i < 12; i++) begin
+      bench_event event_item = new(seq + i);
+      repeat ($urandom_range(10, 4))
+        event_item.add_hits(model, placed[$urandom_range(placed.size() - 1, 0)].pattern, random_layers(5));
+      for (int k = 0; k < LAYERS; k++)
+        event_item.add_noise(model, k, $urandom_range(6, 0), 0, IDS - 1);
+      event_item.shuffle_stubs();
+      if (i == 5)
+        event_item.end_number[3] = 8'(seq + 9);
+      if (i == 8)
+        event_item.end_number[3] = 8'(seq + 8 + 100);
+      schedule_event(event_item, start + EVENT_SLOT * i, even_offsets);
+    end
+    wait_until(start + EVENT_SLOT * 3 + 400);
+    enable_block();
+    wait_traffic();
+    checks++;
+    if (epoch_first[epoch_first.size() - 1] != seq + 6)
+      fail($sformatf("bench: alignment gave event %0d, expected %0d", epoch_first[epoch_first.size() - 1], seq + 6));
+    checks++;
+    if (next_seq <= last_scheduled_seq)
+      fail($sformatf("events %0d to %0d have no trailer: layer 3 still discards after its end word %02h in place of %02h",
+                     next_seq, last_scheduled_seq, 8'(seq + 9), 8'(seq + 5)));
     end_epoch();
   endtask
 
@@ -1846,8 +1893,12 @@ module am_top_tb;
   // Corner cases: sweep ends, empty events, don't-care bits, ID range ends, repeat filter, invalid map
   // entries and event-number mismatches
   task automatic test_corners();
+    localparam int HOLD_CYCLES = 1200;
     placed_pattern_t sweep_end [$];
     placed_pattern_t probes [$];
+    placed_pattern_t held [$];
+    int early_addresses [3] = '{250, 300, 350};
+    longint released;
     int offsets [LAYERS] = '{70, 60, 50, 40, 30, 20};
     id_t filter_ids [$];
     id_t wide_ids [$];
@@ -2031,7 +2082,52 @@ module am_top_tb;
     schedule_event(event_item, start, offsets);
     wait_traffic();
     end_epoch();
+
+    // Full lane FIFO at the end of a sweep with the road port held low. Lane 1 of slice 0 fires on
+    // patterns 0 to 7 and fills the relay to the port, so lane 0 keeps its roads 504 to 511 and has
+    // no free entry for its end token until road_ready rises. Slice 1 repeats this with three early
+    // roads already waiting in lane 2. These patterns replace sweep_end entries, which are not used
+    // again.
+    for (int a = 0; a < 8; a++) begin
+      held.push_back(placed_at(0, 1, a));
+      held.push_back(placed_at(0, 0, PATTERNS - 8 + a));
+      held.push_back(placed_at(1, 3, a));
+      if (a >= 3)
+        held.push_back(placed_at(1, 2, PATTERNS - 8 + a));
+    end
+    foreach (early_addresses[i])
+      held.push_back(placed_at(1, 2, early_addresses[i]));
+    foreach (held[i])
+      load_pattern(held[i]);
+    enable_block();
+    ready_percent = 0;
+    seq = schedule_fillers(new_seq_base(), cycle + 20);
+    start = cycle + 60;
+    event_item = new(seq);
+    foreach (held[i])
+      event_item.add_hits(model, held[i].pattern, 6'h3F);
+    event_item.shuffle_stubs();
+    schedule_event(event_item, start, offsets);
+    wait_until(start + offsets[0] + HOLD_CYCLES);
+    released = cycle;
+    ready_percent = 100;
+    wait_traffic();
+    checks++;
+    if (event_item.trailer_cycle < 0)
+      fail($sformatf("event %0d: no trailer %0d cycles after road_ready rose over full lane FIFOs", seq,
+                     cycle - released));
+    end_epoch();
   endtask
+
+  function automatic placed_pattern_t placed_at(int slice, int lane, int address);
+    /*verilator no_inline_task*/
+    placed_pattern_t item;
+    item.slice = slice;
+    item.lane = lane;
+    item.address = address;
+    item.pattern = random_pattern(0, IDS - 1, 0);
+    return item;
+  endfunction
 
   // Random traffic: threshold, skew, spacing, road_ready, repeats, misses and mismatches
   task automatic test_random();

@@ -12,17 +12,19 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Module maps
 # One map per layer, stacked in layer order against the east edge with their
-# pins facing west, where the layer's stubs come in.
+# pins facing west, where the layer's stubs come in. Stacked maps keep a small
+# gap, because the lowest pin of each lies too close to the M4 obstruction of
+# the map below for the spacing rule.
 set maps [macros_by_index fakeram7_256x32 $map_pattern]
 set layers [lsort -integer [dict keys $maps]]
 set map_width [macro_width fakeram7_256x32]
-set map_height [macro_height fakeram7_256x32]
+set map_pitch [expr {[macro_height fakeram7_256x32] + $macro_spacing}]
 set track_m4 0.048
-set stack_height [expr {[llength $layers] * $map_height}]
+set stack_height [expr {[llength $layers] * $map_pitch - $macro_spacing}]
 set map_y0 [snap [expr {$core_y0 + ($core_height - $stack_height) / 2}] $track_m4]
 set map_x [expr {$core_x0 + $core_width - $map_width}]
 foreach layer $layers {
-  place_macro_at [dict get $maps $layer] $map_x [expr {$map_y0 + $layer * $map_height}] R0
+  place_macro_at [dict get $maps $layer] $map_x [expr {$map_y0 + $layer * $map_pitch}] R0
 }
 
 # Rows and taps

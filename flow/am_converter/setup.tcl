@@ -7,6 +7,7 @@ set core_width [snap 31.0 $site_width]
 set core_height [snap 263.0 $row_height]
 set core_margin 0.54
 set macro_halo {1.0 1.08}
+set macro_spacing 0.096
 set tap_distance 25
 set pin_length 0.384
 set map_pattern {(?:layer|map)\D*(\d+)}
@@ -30,3 +31,4 @@ set max_routing_layer M6
 set min_clock_layer M4
 set max_clock_layer M6
 set routing_adjustment 0.25
+set route_iterations 20

@@ -31,20 +31,24 @@ puts [format "Slice: %d lanes at %.2f um, logic channel %.2f um" $lane_count $la
 # Bitmaps face west and banks face east into their lane's channel. The lane
 # boundary is where a lane's bitmaps meet the next lane's banks back to back.
 # Macro corners sit on the M4 track pitch, so their pins lie on tracks.
+# Stacked macros keep a small gap, because the lowest pin of each lies too
+# close to the M4 obstruction of the macro below for the spacing rule.
 set track_m4 0.048
+set bitmap_pitch [expr {$bitmap_height + $macro_spacing}]
+set bank_pitch [expr {$bank_height + $macro_spacing}]
 set bitmap_y0 [snap [expr {$core_y0 + $south_band}] $track_m4]
-set stack_gap [expr {([llength $layers] * $bitmap_height - 2 * $bank_height) / 2}]
-set bank_y0 [snap [expr {$bitmap_y0 + $stack_gap}] $track_m4]
+set stack_offset [expr {([llength $layers] * $bitmap_pitch - 2 * $bank_pitch) / 2}]
+set bank_y0 [snap [expr {$bitmap_y0 + $stack_offset}] $track_m4]
 foreach lane $lanes {
   set lane_x0 [snap [expr {$core_x0 + $lane * $lane_pitch}] $site_width $core_x0]
   set lane_x1 [snap [expr {$core_x0 + ($lane + 1) * $lane_pitch}] $site_width $core_x0]
   for {set bank 0} {$bank < 2} {incr bank} {
     place_macro_at [dict get $banks [list $lane $bank]] \
-      $lane_x0 [expr {$bank_y0 + $bank * $bank_height}] MY
+      $lane_x0 [expr {$bank_y0 + $bank * $bank_pitch}] MY
   }
   foreach layer $layers {
     place_macro_at [dict get $bitmaps [list $lane $layer]] \
-      [expr {$lane_x1 - $bitmap_width}] [expr {$bitmap_y0 + $layer * $bitmap_height}] R0
+      [expr {$lane_x1 - $bitmap_width}] [expr {$bitmap_y0 + $layer * $bitmap_pitch}] R0
   }
 }
 

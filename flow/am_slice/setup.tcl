@@ -10,6 +10,7 @@ set core_height [snap 263.0 $row_height]
 set core_margin 0.54
 set south_band 32.0
 set macro_halo {1.0 1.08}
+set macro_spacing 0.096
 set tap_distance 25
 set pin_length 0.384
 set pin_span {2.0 146.0}
@@ -35,3 +36,4 @@ set max_routing_layer M6
 set min_clock_layer M4
 set max_clock_layer M6
 set routing_adjustment 0.25
+set route_iterations 20

@@ -36,3 +36,4 @@ set max_routing_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
 set routing_adjustment 0.25
+set route_iterations 20

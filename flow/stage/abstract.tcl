@@ -1,7 +1,4 @@
-# Partition abstract: LEF from the database and a Liberty view of one corner
-# One corner a session, because with both loaded every view would get the
-# slow corner's clock-to-output. The SDC is read with ::timing_views set, so
-# that no driving cell is folded into the arcs.
+# Partition abstract: LEF and the Liberty view of one corner
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
@@ -11,10 +8,17 @@ set stage $::env(ABSTRACT_STAGE)
 set out_dir $build_dir/abstract
 file mkdir $out_dir
 
+# One corner a session, because with both loaded every view gets the slow
+# corner's clock-to-output. With ::timing_views set the SDC leaves out the
+# driving cells, which write_timing_model would fold into every arc.
 read_libraries [list $corner]
 read_db $build_dir/$stage.odb
 set ::timing_views 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_constraints
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib.tmp

@@ -9,8 +9,12 @@ open_stage 5_route 1
 # Fill
 # Fillers only: decap cells dropped in after routing can break spacing to
 # the wires around them.
-set primary_tag [dict get $vt_tags [lindex $::env(VT_LIST) 0]]
-filler_placement [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 report_stage_timing 5_route_global
 
 # Detailed route
-detailed_route -output_drc [report_dir]/5_route.drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_route.drc.rpt -verbose 1
 puts "5_route: [detailed_route_num_drvs] router violations"
 
 save_stage 5_route

@@ -1,6 +1,4 @@
 # GDS of a DEF, for klayout -zz -r gds.py -rd source=DEF -rd tech=LYT -rd lefs="LEF..." -rd gds="GDS..." -rd out=GDS
-# Cells stay instances: the DEF gives the placement and the routing, and each
-# cell takes its layout from the kit's GDS or a partition's own.
 import os
 import re
 import sys
@@ -20,7 +18,8 @@ layout = pya.Layout()
 layout.read(source, options)  # noqa: F821
 top = layout.top_cell()
 
-# Keep only the top's own shapes and the vias; the cells come from GDS
+# Cells stay instances. The DEF gives placement and wiring, and each cell
+# takes its layout from the kit's GDS or from a partition's own.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()

@@ -23,6 +23,7 @@ set_placement_padding -global -left $legal_padding -right $legal_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_dir]/5_route.incremental.rpt
 check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 report_stage_timing 5_route_global
 

@@ -53,16 +53,16 @@ set_output_delay {*}$axi -max 940 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan ports
-# Chain 6 is the top's AXI-domain chain. The rest are core_clk chains, most of
-# them passing straight through to a partition, which takes 60% of the period
-# outside its own pins.
+# Chain 6 is the top's AXI-domain chain, the rest run on core_clk. The tester
+# drives and reads these only in shift mode, which has its own budget, so here
+# they keep just a one-cycle bound, as they do at the partitions.
 foreach port [get_ports {scan_in* scan_out*}] {
   set domain [expr {[regexp {\[6\]$} [get_full_name $port]] ? $axi : $core}]
   if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$domain -max 377 $port
+    set_input_delay {*}$domain -max 0 $port
     set_input_delay {*}$domain -min 0 $port
   } else {
-    set_output_delay {*}$domain -max 377 $port
+    set_output_delay {*}$domain -max 0 $port
     set_output_delay {*}$domain -min 0 $port
   }
 }

@@ -19,6 +19,15 @@ input_ns = [0.0, 0.377]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports carry no function in this mode; shift mode has their budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

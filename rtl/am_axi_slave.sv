@@ -112,7 +112,11 @@ module am_axi_slave (
             req_valid <= 1'b0;
             write_valid <= req_write;
             read_valid <= !req_write;
-            state <= req_write ? WRITE_RESPONSE : READ_RESPONSE;
+            if (req_write) begin
+              state <= WRITE_RESPONSE;
+            end else begin
+              state <= READ_RESPONSE;
+            end
           end
           // A core reset drops the access, which is then refused
           if (!core_up) begin

@@ -25,7 +25,7 @@ module am_road_merge
 );
 
   logic [SLICES-1:0]        head_valid;
-  logic [SLICES-1:0][31:0]  head_data;
+  logic [31:0]              head_data [SLICES];
   logic [SLICES-1:0]        head_pop;
 
   logic [SLICES-1:0]        ended;

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Flat timing of am_top in both modes at the slow and fast corners
+#
+# usage: checks/flat_timing.sh [--placed]
+# --placed times the placed databases (build/LEVEL/3_place.odb) with ideal
+# clocks and parasitics estimated from placement, in place of the final
+# netlists and the sign-off SPEF.
+
+set -u
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "flat_timing: $*"
+  echo "FLAT TIMING FAIL"
+  exit 1
+}
+
+command -v sta > /dev/null || fail "sta not found"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+export VIEWS_DIR=${VIEWS_DIR:-build/views}
+export VT_LIST=${VT_LIST:-LVT RVT}
+threads=${THREADS:-4}
+out=${FLAT_OUT:-build/flat}
+
+# Netlists and estimated parasitics from the placed databases
+# The top reads the partitions' abstracts here, as in the flow, so that the
+# estimate sees the loads on its nets into them.
+if [ "${1:-}" = "--placed" ]; then
+  command -v openroad > /dev/null || fail "openroad not found"
+  out=$out/placed
+  export FLAT_CLOCKS=ideal
+  mkdir -p "$out"
+  converter=build/am_converter/abstract/am_converter
+  slice=build/am_slice/abstract/am_slice
+  for level in am_converter am_slice am_top; do
+    key=$(echo "${level#am_}" | tr a-z A-Z)
+    database_variable=FLAT_${key}_DB
+    database=${!database_variable:-build/$level/3_place.odb}
+    [ -f "$database" ] || fail "missing $database"
+    blocks=()
+    if [ $level = am_top ]; then
+      blocks=(BLOCK_LEFS="$converter.lef $slice.lef"
+        BLOCK_LIBS_SLOW="${converter}_slow.lib ${slice}_slow.lib")
+    fi
+    echo "flat_timing: $level from $database"
+    env LEVEL=$level BUILD_DIR=build/$level VARIANT=base THREADS=$threads \
+      SDC_FUNC=constraints/$level.func.sdc "${blocks[@]}" \
+      FLAT_DB="$database" FLAT_NETLIST="$out/$level.v" FLAT_SPEF="$out/$level.spef" \
+      timeout 1800 openroad -no_init -no_splash -exit /dev/stdin > "$out/$level.prepare.log" 2>&1 <<'EOF'
+source flow/lib/common.tcl
+read_libraries slow
+read_db $::env(FLAT_DB)
+read_constraints
+estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
+
+# Taps and fillers have no Liberty view
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
+EOF
+    status=$?
+    [ $status = 0 ] || { tail -n 20 "$out/$level.prepare.log"; fail "openroad stopped on $level ($status)"; }
+    [ -s "$out/$level.spef" ] || fail "no parasitics written for $level"
+    export FLAT_${key}_NETLIST=$out/$level.v
+    export FLAT_${key}_SPEF=$out/$level.spef
+  done
+fi
+
+# Timing, one session per mode and corner
+export FLAT_OUT=$out
+failed=0
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out/${mode}_$corner.log
+    mkdir -p "$out"
+    FLAT_MODE=$mode FLAT_CORNER=$corner timeout 3600 \
+      sta -threads "$threads" -no_init -no_splash -exit checks/flat_timing.tcl > "$log" 2>&1
+    status=$?
+    if grep -q "^flat_timing: PASS $mode $corner" "$log" && [ $status = 0 ]; then
+      grep '^flat_timing: ' "$log"
+    else
+      grep '^flat_timing: ' "$log" || tail -n 5 "$log"
+      echo "flat_timing: $mode $corner failed ($status), see $log"
+      failed=1
+    fi
+  done
+done
+
+[ $failed = 0 ] || fail "at least one session failed"
+echo "FLAT TIMING PASS"

@@ -52,9 +52,22 @@ module am_lane_fifo #(
   assign count = count_q;
 
 `ifndef SYNTHESIS
-  // The lane stops issuing before the FIFO can fill, so a push never meets a full FIFO
+  // The lane stops issuing before the FIFO can fill, so a push never meets a full FIFO.
+  // Power-up state is random until the first reset, so the checks wait for one.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!(push && !pop && count_q == (POINTER_BITS + 1)'(DEPTH))) else $error("am_lane_fifo: push into a full FIFO");
       assert (!(pop && count_q == '0)) else $error("am_lane_fifo: pop from an empty FIFO");
     end

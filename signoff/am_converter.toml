@@ -68,3 +68,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# Test interface
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the converter has no clock gate and no reset synchronizer, and keeps the port so that every partition has the same test interface"

@@ -60,11 +60,11 @@ set_output_delay {*}$core -min 0 $cfg_outputs
 
 # Scan ports
 # The tester drives and reads these only in shift mode, which has its own
-# 5 ns budget. Here they carry no function, so they keep just a one-cycle bound
-# and the chains are free to run from the south edge to the north end.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# 5 ns budget. Here they carry no function, so they keep 10% of the period
+# outside and the chains are free to run from the south edge to the north end.
+set_input_delay {*}$core -max 94 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 94 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Reset

@@ -55,14 +55,14 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # Scan ports
 # Chain 6 is the top's AXI-domain chain, the rest run on core_clk. The tester
 # drives and reads these only in shift mode, which has its own budget, so here
-# they keep just a one-cycle bound, as they do at the partitions.
+# they keep 10% of the period outside, as they do at the slice.
 foreach port [get_ports {scan_in* scan_out*}] {
   set domain [expr {[regexp {\[6\]$} [get_full_name $port]] ? $axi : $core}]
   if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$domain -max 0 $port
+    set_input_delay {*}$domain -max 94 $port
     set_input_delay {*}$domain -min 0 $port
   } else {
-    set_output_delay {*}$domain -max 0 $port
+    set_output_delay {*}$domain -max 94 $port
     set_output_delay {*}$domain -min 0 $port
   }
 }

@@ -41,6 +41,8 @@ module am_admit
   logic [SLICES-1:0][1:0]              held;
   logic [SLICES-1:0]                   release_seen;
   logic                                word_seen;
+  logic                                admitted_seen;
+  logic                                refused_seen;
 
   logic                                slices_free;
   logic [LAYERS-1:0]                   fresh;
@@ -90,6 +92,8 @@ module am_admit
       refused_run <= '0;
       held <= '0;
       release_seen <= '0;
+      admitted_seen <= 1'b0;
+      refused_seen <= 1'b0;
       event_admitted <= 1'b0;
       event_refused <= 1'b0;
       word_seen <= 1'b0;
@@ -124,8 +128,11 @@ module am_admit
         end
       end
 
-      event_admitted <= admit_new;
-      event_refused <= new_event && !slices_free;
+      // The counters sit in the north band, so these pulses cross in two stages
+      admitted_seen <= admit_new;
+      refused_seen <= new_event && !slices_free;
+      event_admitted <= admitted_seen;
+      event_refused <= refused_seen;
       word_seen <= |conv_valid;
       word_forwarded <= word_seen;
     end

@@ -48,6 +48,7 @@ module am_road_merge
   logic [31:0]              trailer_word;
 
   logic                     merge_valid;
+  logic                     trailer_seen;
   logic [31:0]              merge_data;
   logic                     merge_free;
   logic                     output_ready;
@@ -179,9 +180,12 @@ module am_road_merge
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      trailer_seen <= 1'b0;
       trailer_sent <= 1'b0;
     end else begin
-      trailer_sent <= road_valid && road_ready && road_data[ROAD_KIND_BIT];
+      // The event counter sits in the north band, so the pulse crosses in two stages
+      trailer_seen <= road_valid && road_ready && road_data[ROAD_KIND_BIT];
+      trailer_sent <= trailer_seen;
     end
   end
 

@@ -23,8 +23,8 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

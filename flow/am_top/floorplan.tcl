@@ -30,7 +30,26 @@ if {$east_gap < $channel} {
   utl::error FLW 141 "The partitions leave only $east_gap um at the east end."
 }
 
-# Rows and taps
+# Rows, channels and taps
+# Below M7, which runs north and south only, nothing crosses a partition
+# sideways. Repeaters that the resizer drops into two different channels then
+# need exactly that, so the channels lose their rows and carry wires only. The
+# top's logic stays in the two bands and at the two ends.
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+set partitions [concat [list $converter] [lmap index [lsort -integer [dict keys $slices]] {dict get $slices $index}]]
+set channels {}
+for {set i 1} {$i < [llength $partitions]} {incr i} {
+  lappend channels [list [[[lindex $partitions [expr {$i - 1}]] getBBox] xMax] [[[lindex $partitions $i] getBBox] xMin]]
+}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
@@ -104,12 +123,9 @@ foreach name [ports_in_order {scan_en scan_mode scan_in* scan_out*}] {
   place_pin -pin_name $name -layer M5 -location [list $x 0] \
     -pin_size [list 0.024 $pin_length] -force_to_die_boundary
 }
-set partitions [lsort -real -index 0 [lmap inst [concat [list $converter] [dict values $slices]] {
-  list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
-}]]
 set middle {}
-for {set i 1} {$i < [llength $partitions]} {incr i} {
-  set gap [list [lindex $partitions [expr {$i - 1}] 1] [lindex $partitions $i 0]]
+foreach channel $channels {
+  set gap [lmap value $channel {ord::dbu_to_microns $value}]
   set offset [expr {abs([tcl::mathop::+ {*}$gap] / 2 - $die_width / 2)}]
   if {$middle eq "" || $offset < $middle_offset} {
     set middle $gap

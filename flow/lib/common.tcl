@@ -87,6 +87,12 @@ proc read_constraints {} {
   if {[regexp -line {^\[WARNING STA-[0-9]+\] .*not found.*$} $text line]} {
     utl::error FLW 151 "$::env(SDC_FUNC) names an object that does not exist: $line"
   }
+
+  # Scan controls stay free in the flow
+  # The SDC holds them at 0 for sign-off's functional mode. Held here too,
+  # repair left the scan_en net of 2,500 loads unbuffered (99 ns of slew) and
+  # skipped hold on the shift paths.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -17,7 +17,10 @@ global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
 # Scan chains in placement order
+# The scan inputs drive nothing until the chains are stitched, so the port
+# buffers above skip them. They get theirs now.
 scan_stitch $level [report_dir]/3_place.scan.rpt
+buffer_ports -inputs
 
 # Design repair and legalization
 estimate_parasitics -placement

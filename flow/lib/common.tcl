@@ -93,6 +93,7 @@ proc read_constraints {} {
   # repair left the scan_en net of 2,500 loads unbuffered (99 ns of slew) and
   # skipped hold on the shift paths.
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_input_delay 0 -clock [get_clocks core_clk] [get_ports {scan_en scan_mode}]
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -79,6 +79,48 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      -
      -
      - 23 of 30, 17 of 20 caught
+   * - R05
+     - ``fd37e74``
+     - ``am_converter``
+     - sign-off (routed, GDS)
+     - +8.8
+     - 0.0
+     - -6.6
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 52.9% of 8,151 um2
+   * - R07
+     - ``7cbfd0a``
+     - ``am_slice``
+     - detailed route (trial)
+     - +2.5 (global route)
+     - 0.0
+     - +19.6
+     - 0
+     - 0 router
+     - 52.8% after the tree
+   * - R08
+     - ``e68f1fe``
+     - ``am_slice``
+     - placement
+     - -3.8
+     - -3.8
+     - -14.2
+     - 0
+     -
+     - 51.6%
+   * - R08
+     - ``e68f1fe``
+     - ``am_top``
+     - placement
+     - -6.7
+     - -12.1
+     - +13.9
+     - 0
+     -
+     - 87.0% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
-``r03-top-placement.rst``, ``r04-mutants.rst``.
+``r03-top-placement.rst``, ``r04-mutants.rst``,
+``r05-converter-first-signoff.rst``, ``r07-slice-trial-route.rst``,
+``r08-replace-after-fixes.rst``.

@@ -89,6 +89,16 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 52.9% of 8,151 um2
+   * - R06
+     - ``e68f1fe``
+     - ``am_converter``
+     - sign-off (routed, GDS)
+     - +2.4
+     - 0.0
+     - +42.0 (SS), +12.3 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 53.0% of 8,151 um2
    * - R07
      - ``7cbfd0a``
      - ``am_slice``
@@ -122,5 +132,6 @@ Overflow and DRC are given once a run reaches global and detailed routing.
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
-``r05-converter-first-signoff.rst``, ``r07-slice-trial-route.rst``,
+``r05-converter-first-signoff.rst``, ``r06-converter-second-signoff.rst``,
+``r07-slice-trial-route.rst``,
 ``r08-replace-after-fixes.rst``.

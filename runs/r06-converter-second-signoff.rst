@@ -45,7 +45,9 @@ that failed there now pass:
      - 24 of 30, 18 of 20
 
 Still failing: ``mutants`` (24 of 30 against 26) and ``record``, since
-``runs/signoff.csv`` had no row. The survivors are listed in
+``runs/signoff.csv`` had no row. A run with ``--record`` on the same
+database then wrote the figures to ``runs/signoff.csv``, with the same
+verdicts otherwise. The survivors are listed in
 ``signoff/pending``; several sit behind decoding that the top already does,
 so no port reaches them, and one is an end-word number bit of a layer whose
 tag no slice reads. These have not been worked on yet.

@@ -70,10 +70,12 @@ set_output_delay {*}$axi -max 4000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Resets
-# With scan_mode at 1 the pins pass the synchronizers' bypass to the reset
-# registers. They keep the bound of the functional mode and no hold check,
-# because the tester holds them inactive while shifting.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# With scan_mode at 1 the pins pass the synchronizers' bypass straight to the
+# reset registers of both bands, so they are tester inputs like the rest and
+# get the same 4 ns budget against the 10 ns shift clock. The functional
+# mode's 943 ps bound covers only the wire to the synchronizers and does not
+# apply here. No hold check, because the tester holds them inactive while
+# shifting.
+set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$axi -max 4000 [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

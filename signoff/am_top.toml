@@ -15,10 +15,11 @@ gds = "build/am_top/6_final.gds"
 
 # Port budgets beyond the specification's
 # In func the scan ports are timed like registered ports, 40% of the period
-# outside. In shift every port gets the tester's 4 ns. The resets carry a zero
-# input delay and a set_max_delay.
+# outside, and the resets carry a zero input delay and a set_max_delay. In
+# shift every port gets the tester's 4 ns, the resets too.
 [[timing.port]]
 name = "*_rst_n"
+modes = ["func"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

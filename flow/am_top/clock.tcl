@@ -420,7 +420,12 @@ set eco_repair 1
 # whose sinks span more than clock_leaf_max_span are split as in the slice's
 # flow, whose copy of this procedure stays as the slice was built with it,
 # and the split repeats until no leaf is that wide.
+# The tree builder's branch nets in the bands can spread too: one south net
+# of 12 buffers spanned 285 um and reached its far buffer with 341 ps of slew
+# at SS (R17). Branches wider than clock_branch_max_span, below the trunk's
+# own buffers, are split in the same way.
 set clock_leaf_max_span 60
+set clock_branch_max_span 150
 set leaf_split_count 0
 
 proc split_spread_leaves {} {
@@ -436,10 +441,9 @@ proc split_spread_leaves {} {
 }
 
 proc split_spread_leaves_once {} {
-  global clock_leaf_max_span leaf_split_count
+  global clock_leaf_max_span clock_branch_max_span leaf_split_count
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$clock_leaf_max_span * $dbu}]
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -465,8 +469,15 @@ proc split_spread_leaves_once {} {
         }
       }
     }
-    if {$driver eq "" || !$leaf || [llength $sinks] < 4 \
+    if {$driver eq "" || [llength $sinks] < 4 \
         || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {$leaf} {
+      set limit [expr {$clock_leaf_max_span * $dbu}]
+    } elseif {[string match clkbuf_* [$driver getName]]} {
+      set limit [expr {$clock_branch_max_span * $dbu}]
+    } else {
       continue
     }
     set points {}

@@ -41,23 +41,24 @@ set channels {}
 for {set i 1} {$i < [llength $partitions]} {incr i} {
   lappend channels [list [[[lindex $partitions [expr {$i - 1}]] getBBox] xMax] [[[lindex $partitions $i] getBBox] xMin]]
 }
-# The channel nearest the die's centre carries core_clk to the south band,
-# and keeps a few rows at half height for the repeater on that wire.
+# Every channel keeps a few rows at half height for the repeaters of the
+# wires that run down it between the bands. Without them such a wire ran
+# 266 um on M3 from a band's buffer and reached 0.92 ns of slew (R17). The
+# channel nearest the die's centre carries core_clk to the south band.
 set clock_channel {}
 foreach pair $channels {
   set x [ord::dbu_to_microns [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]]
   if {$clock_channel eq "" || abs($x - $die_width / 2) < abs($clock_channel - $die_width / 2)} {
     set clock_channel $x
-    set clock_pair $pair
   }
 }
-set repeater_low [ord::microns_to_dbu [expr {$die_height / 2 - $clock_repeater_rows / 2}]]
-set repeater_high [ord::microns_to_dbu [expr {$die_height / 2 + $clock_repeater_rows / 2}]]
+set repeater_low [ord::microns_to_dbu [expr {$die_height / 2 - $channel_repeater_rows / 2}]]
+set repeater_high [ord::microns_to_dbu [expr {$die_height / 2 + $channel_repeater_rows / 2}]]
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
   foreach pair $channels {
     if {[$box xMin] >= [lindex $pair 0] && [$box xMax] <= [lindex $pair 1]} {
-      if {$pair eq $clock_pair && [$box yMin] >= $repeater_low && [$box yMax] <= $repeater_high} {
+      if {[$box yMin] >= $repeater_low && [$box yMax] <= $repeater_high} {
         break
       }
       odb::dbRow_destroy $row

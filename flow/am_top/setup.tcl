@@ -13,8 +13,8 @@ set channel 8.0
 set narrowing 45.2
 set clock_pin_span 4.0
 set clock_pin_gap 8.0
-# Height of the rows kept in the clock channel
-set clock_repeater_rows 6.0
+# Height of the rows kept at half height in every channel
+set channel_repeater_rows 6.0
 set macro_halo {1.0 1.08}
 set tap_distance 25
 set pin_length 0.384
@@ -26,7 +26,9 @@ set strap_pitch_m5 5.4
 set strap_offset_m5 1.2
 set strap_pitch_m6 5.4
 set strap_offset_m6 1.5
-set strap_pitch_m7 10.8
+# The M7 straps carry the partitions' current from the die's edges, and at a
+# 10.8 um pitch the drop in the middle of slice 3 was 1.005% (R17).
+set strap_pitch_m7 5.4
 set strap_offset_m7 2.0
 
 # Placement
@@ -72,7 +74,134 @@ if {[info commands flow_repair_design] eq ""} {
   rename repair_design flow_repair_design
 }
 proc repair_design {args} {
+  repeat_crossing_nets
   unset_case_analysis [get_ports scan_mode]
-  flow_repair_design {*}$args
+  flow_repair_design -slew_margin $::repair_slew_margin {*}$args
   set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Repair aims below the slew limit
+# Sign-off's extraction read up to 50 ps more slew than the flow's on the
+# band's long wires into the partitions (R17).
+set repair_slew_margin 20
+
+# Repeaters between the bands
+# A net with pins in both bands gets a repeater on the rows at half height
+# in a channel, which drives its loads in the far band. Repair cannot place
+# one there on its own, because legalization pulls its buffers into the
+# bands. A net that has one is left alone.
+set channel_repeater BUFx6f_ASAP7_75t_R
+
+proc repeat_crossing_nets {} {
+  global channel_repeater channel_repeater_rows
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  set south_edge [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set north_edge [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set middle [expr {($south_edge + $north_edge) / 2}]
+  set channels {}
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    lappend channels [expr {([lindex $boxes [expr {$i - 1}] 1] + [lindex $boxes $i 0]) / 2}]
+  }
+
+  # Clock nets are CLOCK once the tree is built, and before that the ports'
+  set clock_nets [lmap port {core_clk axi_clk} {[[$block findBTerm $port] getNet] getName}]
+
+  set added 0
+  set skipped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET} || [$net getName] in $clock_nets} {
+      continue
+    }
+    set driver_side ""
+    set driver_x 0
+    set loads {north {} south {}}
+    set repeated 0
+    set port_load 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set inst [$iterm getInst]
+      if {!$found} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      if {[[$inst getMaster] isBlock]} {
+        set side [expr {$y > $middle ? "north" : "south"}]
+      } elseif {$y > $north_edge} {
+        set side north
+      } elseif {$y < $south_edge} {
+        set side south
+      } else {
+        if {abs($y - $middle) < $channel_repeater_rows} {
+          set repeated 1
+        }
+        set side other
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver_side $side
+        set driver_x $x
+      } elseif {$side ne "other"} {
+        dict lappend loads $side [list "[$inst getName]/[[$iterm getMTerm] getName]" $x]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      set y [ord::dbu_to_microns $y]
+      set side [expr {$y > $north_edge ? "north" : ($y < $south_edge ? "south" : "other")}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_side $side
+        set driver_x [ord::dbu_to_microns $x]
+      } elseif {$side ne "other"} {
+        set port_load 1
+      }
+    }
+    if {$repeated || $driver_side ni {north south}} {
+      continue
+    }
+    set far_side [expr {$driver_side eq "north" ? "south" : "north"}]
+    set far [dict get $loads $far_side]
+    if {[llength $far] == 0} {
+      continue
+    }
+    if {$port_load} {
+      incr skipped
+      puts "Net [$net getName] reaches a port in the far band and gets no channel repeater."
+      continue
+    }
+
+    # Channel nearest the far loads
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set channel_x [lindex $channels 0]
+    foreach x $channels {
+      if {abs($x - $far_x) < abs($channel_x - $far_x)} {
+        set channel_x $x
+      }
+    }
+    insert_buffer -buffer_cell $channel_repeater -net [$net getName] \
+      -load_pins [lmap load $far {lindex $load 0}] -location [list $channel_x $middle] \
+      -buffer_name channel_repeater -net_name channel_net
+    incr added
+  }
+  puts "Channel repeaters: $added added, $skipped nets left without"
+}
+
+# Timing repair may take a repeater out as a plain buffer, so each call is
+# followed by a check that puts one back.
+if {[info commands flow_repair_timing] eq ""} {
+  rename repair_timing flow_repair_timing
+}
+proc repair_timing {args} {
+  flow_repair_timing {*}$args
+  repeat_crossing_nets
 }

@@ -22,14 +22,7 @@ read_constraints
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[string index $stage 0] >= 5} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib.tmp
-file rename -force $out_dir/${level}_$corner.lib.tmp $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   # The partition's own shapes are written as obstructions. With whole layers
   # blocked, the router found no access point on the unread cfg_addr[0] pin
@@ -37,3 +30,25 @@ if {$corner eq "slow"} {
   write_abstract_lef $out_dir/$level.lef.tmp
   file rename -force $out_dir/$level.lef.tmp $out_dir/$level.lef
 }
+
+# Parasitics
+# A routed partition is extracted in a session of its own and its SPEF read
+# here. extract_parasitics alone leaves the timer without wires, and the
+# views then omitted every internal wire: the converter's clock-to-output on
+# ss_valid[2] read 246 ps at SS against 380 ps with its parasitics.
+if {[string index $stage 0] >= 5} {
+  set spef $out_dir/$level.spef
+  exec env EXTRACT_DB=$build_dir/$stage.odb EXTRACT_SPEF=$spef.tmp \
+    openroad -no_init -no_splash -exit flow/stage/extract.tcl >& $build_dir/logs/abstract_extract_$corner.log
+  file rename -force $spef.tmp $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+report_parasitic_annotation
+
+# The arcs are tabled over the output load, so the SDC's port load would
+# count twice.
+set_load 0 [all_outputs]
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib.tmp
+file rename -force $out_dir/${level}_$corner.lib.tmp $out_dir/${level}_$corner.lib

@@ -514,6 +514,10 @@ Core reset alone (``core_rst_n`` low):
   buffers and admission state are emptied.
 * ``road_valid`` is 0 during the reset and the stub ports are ignored.
 * SRAM contents are kept.
+* A clear in progress stops. The clear zeroes row 0 to row 255 of every map
+  and bank in step, one row a cycle, so the rows below the one it had reached
+  read zero and the others keep their contents. Software must issue the
+  clear again.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0. An AXI
   access that the slave had accepted and not yet answered is answered with
   SLVERR. If it was a write, it may or may not have taken effect.

@@ -723,9 +723,13 @@ south edge.
 The top builds the trunk of ``core_clk`` itself: a root buffer at the pin
 drives one buffer for the north band's registers, one buffer beside each
 partition's clock pin (through a west and an east branch buffer), and a feed
-down the clock channel to the south band's registers. That channel keeps
-6 um of rows at half height for the feed's repeater; the other channels have
-no rows. The tree builder clusters only the registers below the two band
+down the clock channel to the south band's registers. Every channel keeps
+6 um of rows at half height and is otherwise empty. The clock channel's rows
+hold the feed's repeater, and in every channel they hold the repeaters of the
+other nets between the bands (resets, scan controls and the chains that run
+through both bands): each such net gets one there, nearest its loads in the
+far band, so that no wire runs the 263 um between the bands unbuffered. The
+tree builder clusters only the registers below the two band
 buffers, and delay buffers ahead of each group's buffer bring the north band,
 the south band and every partition (pin arrival plus the internal latency
 of its timing view) to one arrival, halfway between the slow and the fast
@@ -779,7 +783,9 @@ Power
 Each partition brings its supplies out as M6 straps, which are its supply
 pins. The top's M7 straps cross the partitions, connect to their M6 straps at
 each crossing and are the block's supply pins. The static drop limit of 3% per
-rail is shared between the levels, because their drops add.
+rail is shared between the levels, because their drops add. The M7 straps are
+0.544 um wide at a 5.4 um pitch. At 10.8 um the top's share came to 0.23% on
+top of the slice's own 0.77%, which left 1.005% against the top's 1.0% (R17).
 
 .. list-table::
    :header-rows: 1

@@ -186,6 +186,9 @@ module am_top_tb;
     bit contention_free;
     longint last_stub_cycle = -1;
     longint trailer_cycle = -1;
+    longint first_word_cycle = -1;
+    longint address_zero_cycle = -1;
+    string out_of_step = "";
     longint start;
     int end_offset [LAYERS];
     bit [LAYERS-1:0] spread = '0;
@@ -394,6 +397,8 @@ module am_top_tb;
   longint epoch_first [$];
   longint epoch_last [$];
   longint stop_seq = -1;
+  longint last_trailer_cycle = -1;
+  longint last_ready_low_cycle = -1;
 
   // Last event that the current epoch forwards: the one that a disable in mid-traffic completes, if any
   function automatic longint last_forwarded_seq();
@@ -460,16 +465,23 @@ module am_top_tb;
         lane_last_address[s][l] = -1;
     end
     event_item = events[seq];
+    if (event_item.first_word_cycle < 0)
+      event_item.first_word_cycle = when;
     if (!word[31])
-      take_road(event_item, word);
+      take_road(event_item, word, when);
     else
       take_trailer(event_item, word, when);
   endfunction
 
-  function automatic void take_road(bench_event event_item, bit [31:0] word);
+  function automatic void take_road(bench_event event_item, bit [31:0] word, longint when);
     int slice = int'(word[30:29]);
     int lane = int'(word[28:26]);
     int address = int'(word[25:17]);
+    if (event_item.address_zero_cycle < 0)
+      event_item.address_zero_cycle = when - address;
+    else if (when - address != event_item.address_zero_cycle && event_item.out_of_step == "")
+      event_item.out_of_step = $sformatf("%s left at cycle %0d, expected %0d from the event's first road",
+                                         describe(word), when, event_item.address_zero_cycle + address);
     checks++;
     if (!event_item.expected_roads.exists(word))
       fail($sformatf("event %0d: %s is not a road of the model", event_item.seq, describe(word)));
@@ -506,6 +518,28 @@ module am_top_tb;
     next_seq = event_item.seq + 1;
     in_event = 0;
     event_item.trailer_cycle = when;
+    check_sweep_timing(event_item);
+    last_trailer_cycle = when;
+  endfunction
+
+  // Roads in step with the sweep
+  //
+  // All lanes of all slices sweep in step, and without contention every stage takes its minimum
+  // number of cycles. So when the roads of an event all have different addresses, road_ready stays
+  // high and the previous trailer has left before the last end word, every road leaves a fixed
+  // number of cycles after its pattern address. The trailer leaves where a road of address 512
+  // would, because the end token is the sweep's 513th slot.
+  function automatic void check_sweep_timing(bench_event event_item);
+    if (!event_item.contention_free || event_item.address_zero_cycle < 0)
+      return;
+    if (last_ready_low_cycle >= event_item.last_stub_cycle || last_trailer_cycle >= event_item.last_stub_cycle)
+      return;
+    checks++;
+    if (event_item.out_of_step != "")
+      fail($sformatf("event %0d without contention: %s", event_item.seq, event_item.out_of_step));
+    else if (event_item.trailer_cycle != event_item.address_zero_cycle + PATTERNS)
+      fail($sformatf("event %0d without contention: trailer at cycle %0d, expected %0d from its roads", event_item.seq,
+                     event_item.trailer_cycle, event_item.address_zero_cycle + PATTERNS));
   endfunction
 
   // Called once the block is idle; events that never came out were refused
@@ -558,6 +592,8 @@ module am_top_tb;
                        describe(road_pending_data), describe(road_data), road_valid));
       if (road_valid && road_ready)
         take_word(road_data, cycle);
+      if (!road_ready)
+        last_ready_low_cycle = cycle;
       road_pending = road_valid && !road_ready;
       road_pending_data = road_data;
     end

@@ -157,11 +157,156 @@
     end_epoch();
   endtask
 
+  // Road port held over whole sweeps
+  //
+  // One event per slice, each with road_ready low from before its first end word until well after
+  // its sweep. Lane 0 fires on the first five addresses and lane 2 on the last seven. No lane has
+  // more than seven roads, so every lane issues its end token and the whole event waits inside the
+  // block. Once road_ready rises, its words must leave back to back.
+  task automatic check_held_release();
+    localparam int HOLD_CYCLES = 800;
+    localparam int SLOT = 1200;
+    localparam int EARLY_ROADS = 5;
+    localparam int LATE_ROADS = 7;
+    localparam int LATE_ADDRESS = PATTERNS - LATE_ROADS;
+    int offsets [LAYERS] = '{30, 34, 38, 42, 46, 50};
+    placed_pattern_t held [$];
+    bench_event event_item;
+    longint seq;
+    longint start;
+    allow_refusal = 0;
+    watchdog_cycles = cycle + 20000;
+    write_register(THRESHOLD, 32'd6);
+
+    // Five early and seven late patterns in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < EARLY_ROADS + LATE_ROADS; i++) begin
+        placed_pattern_t item;
+        item.slice = s;
+        item.lane = i < EARLY_ROADS ? 0 : 2;
+        item.address = i < EARLY_ROADS ? i : LATE_ADDRESS + i - EARLY_ROADS;
+        item.pattern = random_pattern(RESERVED_ID, IDS - 1, 0);
+        load_pattern(item);
+        held.push_back(item);
+      end
+    end
+
+    enable_block();
+    seq = schedule_fillers(new_seq_base(), cycle + 20);
+    start = cycle + 200;
+    for (int s = 0; s < SLICES; s++) begin
+      event_item = new(seq + s);
+      foreach (held[i])
+        if (held[i].slice == s)
+          event_item.add_hits(model, held[i].pattern, 6'h3F);
+      event_item.shuffle_stubs();
+      schedule_event(event_item, start + SLOT * s, offsets);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      event_item = events[seq + s];
+      wait_until(start + SLOT * s - 100);
+      ready_percent = 0;
+      wait_until(start + SLOT * s + offsets[LAYERS - 1] + HOLD_CYCLES);
+      ready_percent = 100;
+      while (event_item.trailer_cycle < 0 && cycle < start + SLOT * (s + 1) - 200)
+        @(posedge axi_clk);
+      checks++;
+      if (event_item.data.roads.size() != EARLY_ROADS + LATE_ROADS)
+        fail($sformatf("bench: event %0d has %0d roads", event_item.seq, event_item.data.roads.size()));
+      else if (event_item.trailer_cycle < 0)
+        fail($sformatf("event %0d: no trailer after road_ready rose", event_item.seq));
+      else if (event_item.trailer_cycle - event_item.first_word_cycle != EARLY_ROADS + LATE_ROADS)
+        fail($sformatf("event %0d: its %0d words, all held in the block, took %0d cycles to leave once road_ready rose",
+                       event_item.seq, EARLY_ROADS + LATE_ROADS + 1,
+                       event_item.trailer_cycle - event_item.first_word_cycle + 1));
+    end
+    wait_traffic();
+    end_epoch();
+  endtask
+
+  // Core reset during a clear
+  //
+  // The reset stops the clear part way. The clear zeroes the rows of every map and bank upward from
+  // row 0, so the entries below the row it had reached read zero and the rest read as loaded. A new
+  // clear is accepted at once and zeroes the rest.
+  task automatic check_reset_during_clear();
+    localparam int SAMPLES = 24;
+    localparam int RESET_CYCLE = 100;
+    bit [19:0] address [SAMPLES];
+    bit [31:0] loaded [SAMPLES];
+    int rows [SAMPLES];
+    bit [31:0] data;
+    int zeroed = 0;
+    int highest_zeroed = -1;
+    int lowest_kept = 256;
+    longint issued;
+    watchdog_cycles = cycle + 20000;
+
+    // Map entries and pattern words spread over all 256 rows, odd and even
+    for (int i = 0; i < SAMPLES; i++) begin
+      int row = (i * 107 + i / 2 + 5) % 256;
+      rows[i] = row;
+      if (i % 2 == 0) begin
+        address[i] = map_address(i % LAYERS, row);
+        loaded[i] = map_entry(1, $urandom_range(12, 0), $urandom_range(IDS - 1, 0));
+        write_register(address[i], loaded[i]);
+      end else begin
+        placed_pattern_t item;
+        item.slice = (i / 2) % SLICES;
+        item.lane = (i / 8) % LANES;
+        item.address = row + (i % 4 == 1 ? 0 : 256);
+        item.pattern = random_pattern(1, IDS - 1, 0);
+        load_pattern(item);
+        address[i] = pattern_address(item.slice, item.lane, item.address, 2);
+        loaded[i] = pattern_word(item.pattern, 2);
+      end
+    end
+
+    write_register(COMMAND, 32'h1);
+    issued = cycle;
+    wait_until(issued + RESET_CYCLE);
+    #(200ps);
+    core_rst_n = 1'b0;
+    axi_cycles(2);
+    #(200ps);
+    core_rst_n = 1'b1;
+    check_reset_values();
+
+    for (int i = 0; i < SAMPLES; i++) begin
+      read_register(address[i], data);
+      checks++;
+      if (data == 0) begin
+        zeroed++;
+        highest_zeroed = rows[i] > highest_zeroed ? rows[i] : highest_zeroed;
+      end else if (data != loaded[i]) begin
+        fail($sformatf("%05h reads %08h after a core reset during a clear, expected %08h or 0", address[i], data,
+                       loaded[i]));
+      end else begin
+        lowest_kept = rows[i] < lowest_kept ? rows[i] : lowest_kept;
+      end
+    end
+    checks++;
+    if (zeroed == 0 || zeroed == SAMPLES)
+      fail($sformatf("bench: %0d of %0d entries zeroed, so the core reset did not meet the clear", zeroed, SAMPLES));
+    checks++;
+    if (highest_zeroed >= lowest_kept)
+      fail($sformatf("after a core reset during a clear, row %0d reads zero but row %0d kept its contents",
+                     highest_zeroed, lowest_kept));
+
+    clear_memories();
+    for (int i = 0; i < SAMPLES; i++)
+      read_check(address[i]);
+  endtask
+
   // Checks by run
   task automatic run_directed_checks();
     case (test_name)
       "core_reset": check_number_alignment();
-      "backpressure": check_full_lane_fifo();
+      "backpressure": begin
+        check_full_lane_fifo();
+        check_held_release();
+      end
+      "clear": check_reset_during_clear();
       "corners": check_late_layer();
       default: ;
     endcase

@@ -86,6 +86,39 @@ EOF
   done
 fi
 
+# Boundary nets
+# OpenSTA keeps one parasitic network per flattened net and takes the top's,
+# so the partitions' port nets are joined to the top's SPEF before any session.
+if [ "$FLAT_LEVEL" = am_top ]; then
+  python=${PYTHON_EXE:-python3}
+  instances="u_converter=am_converter u_slice0=am_slice u_slice1=am_slice u_slice2=am_slice u_slice3=am_slice"
+  for process in SS FF; do
+    arguments=()
+    for level in $levels; do
+      key=$(echo "${level#am_}" | tr a-z A-Z)
+      spef_variable=FLAT_${key}_SPEF
+      signoff_variable=FLAT_${key}_SIGNOFF
+      signoff=${!signoff_variable:-build/signoff/$level}
+      spef=${!spef_variable:-$signoff/parasitics/$process.spef}
+      if [ $level = "$FLAT_LEVEL" ]; then
+        arguments+=(--top "$spef")
+      else
+        arguments+=(--level "$level=$spef")
+      fi
+    done
+    for instance in $instances; do
+      arguments+=(--instance "$instance")
+    done
+    mkdir -p "$out/parasitics"
+    log=$out/parasitics/$process.log
+    "$python" checks/stitch_spef.py "${arguments[@]}" --out "$out/parasitics/$process" > "$log" 2>&1
+    status=$?
+    sed "s/^/flat_timing: $process /" "$log"
+    [ $status = 0 ] || fail "boundary nets at $process not stitched ($status)"
+  done
+  export FLAT_STITCHED=$out/parasitics
+fi
+
 # Timing, one session per mode and corner
 export FLAT_OUT=$out
 failed=0

@@ -1,7 +1,8 @@
 # Flat timing of a level with the netlists of the partitions under it, one mode and corner a session
 #
 # usage: FLAT_LEVEL=am_top|am_converter|am_slice FLAT_MODE=func|shift FLAT_CORNER=slow|fast \
-#          sta -no_init -exit checks/flat_timing.tcl
+#          [FLAT_STITCHED=DIR] sta -no_init -exit checks/flat_timing.tcl
+# am_top needs the stitched parasitics that flat_timing.sh writes to FLAT_STITCHED.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -70,6 +71,22 @@ foreach level $levels {
   set signoff_dir [setting FLAT_${key}_SIGNOFF build/signoff/$level]
   set spef($level) [setting FLAT_${key}_SPEF $signoff_dir/parasitics/$process.spef]
 }
+# The partitions' port nets are joined to the top's nets by stitch_spef.py,
+# which flat_timing.sh runs once per process before the sessions.
+set read_spef {}
+if {[llength $partitions]} {
+  set stitched [setting FLAT_STITCHED ""]
+  if {$stitched eq ""} {
+    fail "FLAT_STITCHED is not set, run flat_timing.sh"
+  }
+  foreach {instance level} $partitions {
+    lappend read_spef $instance $stitched/$process/$instance.spef
+  }
+  lappend read_spef $top $stitched/$process/$top.spef
+} else {
+  lappend read_spef $top $spef($top)
+}
+set top_spef [lindex $read_spef end]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set views [setting VIEWS_DIR build/views]
 set sdc [setting FLAT_SDC constraints/$top.$mode.sdc]
@@ -92,6 +109,12 @@ foreach master $sram_macros {
 set inputs [concat $libraries [list $sdc]]
 foreach level $levels {
   lappend inputs $netlist($level) $spef($level)
+}
+foreach {instance file} $read_spef {
+  lappend inputs $file
+}
+if {[llength $partitions]} {
+  lappend inputs $stitched/$process/unwired.txt
 }
 set missing {}
 foreach file $inputs {
@@ -125,11 +148,35 @@ if {$boxes} {
 }
 
 # Parasitics
-# Each copy of a partition reads its level's SPEF under its instance path.
-foreach {instance level} $partitions {
-  strict "read_spef $instance" {(?i)^\[?(warning|error).*$} {read_spef -path $instance $spef($level)}
+# Each copy of a partition reads its level's SPEF, less the port nets, under
+# its instance path. The top's stitched SPEF carries the boundary nets whole.
+foreach {instance file} $read_spef {
+  if {$instance eq $top} {
+    strict "read_spef $top" {(?i)^\[?(warning|error).*$} {read_spef $file}
+  } else {
+    strict "read_spef $instance" {(?i)^\[?(warning|error).*$} {read_spef -path $instance $file}
+  }
 }
-strict "read_spef $top" {(?i)^\[?(warning|error).*$} {read_spef $spef($top)}
+
+# A partition pin that has no port net in its level's SPEF must have no cell
+# inside either, or the stitch would drop that side of the boundary net.
+if {[llength $partitions]} {
+  set handle [open $stitched/$process/unwired.txt]
+  set unwired [split [string trim [read $handle]] \n]
+  close $handle
+  foreach line $unwired {
+    lassign $line instance port
+    set pin [get_pins -quiet $instance/$port]
+    if {$pin eq ""} {
+      fail "$instance/$port from the stitch is not found"
+    }
+    set net [[$pin term] net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]]} {
+      fail "$instance/$port has cells inside but no port net in the SPEF of $instance"
+    }
+  }
+  puts "flat_timing: [llength $unwired] partition pins have neither a port net nor cells inside"
+}
 
 # Constraints
 # With the tree built, the SDC's port budgets count from the registers' mean
@@ -234,22 +281,13 @@ foreach master $sram_macros {
 
 # A port load set after the SPEF is timed wrongly until the SPEF is read
 # again, so the top's own parasitics are read once more.
-strict "read_spef $top" {(?i)^\[?(warning|error).*$} {read_spef $spef($top)}
+strict "read_spef $top" {(?i)^\[?(warning|error).*$} {read_spef $top_spef}
 
 # Completeness
-# OpenSTA does not join a partition's SPEF to the top's at the partition pin,
-# so a net that crosses the boundary is only partly annotated from its
-# driver. Those are counted and allowed. Every other driver must be annotated,
-# apart from dangling outputs (unused SRAM data bits) and, with ideal clocks,
-# the clock network.
-proc partition_of {name} {
-  set first [lindex [split $name /] 0]
-  if {[dict exists $::partitions $first] && [string first / $name] > 0} {
-    return $first
-  }
-  return top
-}
-
+# With the boundary nets stitched, every load must sit in its driver's
+# parasitic network, so a partly annotated driver fails the check. Every
+# driver must be annotated, apart from dangling outputs (unused SRAM data
+# bits, clock tree dummy loads) and, with ideal clocks, the clock network.
 proc dangling {pin} {
   set net [get_nets -quiet -of_objects $pin]
   return [expr {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2}]
@@ -263,6 +301,7 @@ set section none
 set boundary 0
 set skipped 0
 set driver ""
+set missed ""
 foreach line [split $annotation \n] {
   if {$line eq ""} {
     continue
@@ -286,14 +325,17 @@ foreach line [split $annotation \n] {
   } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
     incr boundary
   } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
-    if {[partition_of $load] eq [partition_of $driver]} {
-      fail "$load has no parasitics from $driver inside [partition_of $load]"
+    if {$missed eq ""} {
+      set missed "$load has no parasitics from $driver"
     }
   } else {
     fail "report_parasitic_annotation line not understood: $line"
   }
 }
 puts "flat_timing: $boundary drivers of boundary nets partly annotated, $skipped clock or dangling drivers without parasitics"
+if {$boundary} {
+  fail "$boundary drivers partly annotated ($missed)"
+}
 
 strict check_setup {^Warning: There (is|are) .*$} {check_setup -verbose}
 

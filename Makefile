@@ -119,6 +119,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
+# Sign-off ECO of the top on its final database, and its GDS
+db_fix := 7_fix
+input_fix = $(call level_dir,$(1))/6_final.odb flow/stage/extract.tcl flow/$(1)/clock.tcl
+$(eval $(call stage_rule,am_top,fix))
+
+$(call level_dir,am_top)/7_fix.gds: $(call level_dir,am_top)/7_fix.odb $(call block_gds,am_top) flow/tools/gds.py
+	$(KLAYOUT) -zz -r flow/tools/gds.py -rd source=$(call level_dir,am_top)/7_fix.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(call block_lefs,am_top)" \
+	  -rd gds="$(KIT_GDS) $(call block_gds,am_top)" -rd out=$@ \
+	  > $(call level_dir,am_top)/logs/7_fix.gds.log 2>&1 \
+	  || { tail -n 20 $(call level_dir,am_top)/logs/7_fix.gds.log; exit 1; }
+
+top-fix: $(call level_dir,am_top)/7_fix.gds
+
 .PHONY: $(addprefix all-,$(STAGES))
 $(foreach stage,$(STAGES),$(eval all-$(stage): $(foreach level,$(LEVELS),$(short_$(level))-$(stage))))
 

@@ -77,5 +77,7 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # apply here. No hold check, because the tester holds them inactive while
 # shifting.
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$axi -max 4000 [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -167,8 +167,9 @@ Budgets
      - The sign-off power and IR drop checks of each partition, with the
        macro power shown in the report
      - Passes in both partitions: converter 11.4 mW and 0.30% drop, slice
-       66.5 mW and 0.77% drop (R16). The top's power check passes and its
-       drop is 1.005% against 1.0% (R17, pending)
+       66.5 mW and 0.77% drop (R16). The top passes with 281 mW and 0.53%
+       drop, its M7 straps at a 5.4 um pitch (R18); at 10.8 um it was
+       1.005% (R17)
    * - B3
      - The road port bounds an event's roads, but no bound was stated. A
        heavier event kept its sweep running into the next event's fill.
@@ -333,9 +334,9 @@ cases it raised were checked on the design with directed tests.
        constraints add it to the uncertainty of every path between the two
        clocks in both directions (70 ps setup, 48 ps hold).
      - ``signoff`` timing of ``am_top`` in both modes, at SS and FF
-     - Passes in the functional mode at SS, TT and FF, crossing paths
-       included (R17). The shift mode's miss at SS is on the reset
-       bypass, not on a path between the clocks
+     - Passes at SS, TT and FF in both modes on every path between the
+       clocks (R18). The one setup miss at SS (-11.8 ps) is on
+       ``road_ready``, inside ``core_clk``
    * - S5
      - The clear command against other accesses. A pattern written straight
        after the command would be zeroed later. A clear after a disable

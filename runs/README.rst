@@ -239,6 +239,26 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 86.9% with the partitions
+   * - R18
+     - ``32f04f3``
+     - ``am_top``
+     - full build and sign-off (26 passed, 3 failed)
+     - -11.8 (func SS); +5,186.8 (shift SS)
+     - -71.4 (func SS)
+     - +38.9 (SS), +4.9 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.9% with the partitions
+   * - R19
+     - ``32f04f3`` and ``flow/stage/fix.tcl``
+     - ``am_top``
+     - sign-off ECO, first round; sign-off timing checks only
+     - +24.6 (flow, SS); sign-off setup passes
+     - 0.0
+     - -8.8 (FF, 10 crossing paths)
+     - 0
+     - 0 router
+     - 86.9% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -248,4 +268,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r10-slice-first-signoff.rst``, ``r11-converter-at-target.rst``,
 ``r12-converter-signed-off.rst``, ``r13-slice-second-route.rst``,
 ``r14-top-first-route.rst``, ``r15-slice-stronger-leaf.rst``,
-``r16-partitions-signed-off.rst``, ``r17-top-own-trunk.rst``.
+``r16-partitions-signed-off.rst``, ``r17-top-own-trunk.rst``,
+``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``.

@@ -250,14 +250,14 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0 router, 0 DRC beyond stock
      - 86.9% with the partitions
    * - R19
-     - ``32f04f3`` and ``flow/stage/fix.tcl``
+     - ``3a3e633``
      - ``am_top``
-     - sign-off ECO, first round; sign-off timing checks only
-     - +24.6 (flow, SS); sign-off setup passes
+     - sign-off ECO, two rounds; sign-off timing checks only (all pass)
+     - +7.3 (func SS)
      - 0.0
-     - -8.8 (FF, 10 crossing paths)
+     - +39.5 (SS), +10.5 (FF)
      - 0
-     - 0 router
+     - 0 router; DRC not run
      - 86.9% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,

@@ -74,10 +74,14 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # reset registers of both bands, so they are tester inputs like the rest and
 # get the same 4 ns budget against the 10 ns shift clock. The functional
 # mode's 943 ps bound covers only the wire to the synchronizers and does not
-# apply here. No hold check, because the tester holds them inactive while
-# shifting.
+# apply here. The pins do not follow the shift clock either, so, as for
+# every asynchronous input, the setup check is replaced by a bound on the
+# delay and the hold check is dropped (the tester holds them inactive while
+# shifting). The bound is the shift period: the arrival counts from the
+# 4 ns input delay, so the path keeps the 6 ns that any tester input has.
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$axi -max 4000 [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

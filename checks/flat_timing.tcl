@@ -358,8 +358,36 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 
 puts [format "flat_timing: %s %s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Slew
+# A partition's view carries no slew limit on its input pins, so the top's
+# sign-off does not judge the slew where a top net enters a partition. Here
+# that pin lies inside the flat netlist. The standard cell libraries'
+# default_max_transition (320 ps) is set on the whole design, so that every
+# pin, the partitions' first cells' inputs among them, is held to it.
+set max_slew [setting FLAT_MAX_SLEW 320]
+set_max_transition $max_slew [current_design]
+set slew_report $out_dir/slew.rpt
+report_check_types -max_slew -violators -digits 1 > $slew_report
+set slew_violations [sta::max_slew_violation_count]
+set listed 0
+set channel [open $slew_report]
+foreach line [split [read $channel] \n] {
+  if {[string match *VIOLATED* $line]} {
+    incr listed
+  }
+}
+close $channel
+if {$slew_violations != $listed} {
+  fail "$slew_violations slew violations counted but $listed listed in $slew_report"
+}
+puts "flat_timing: $mode $corner $slew_violations pins above $max_slew ps of slew"
+
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail "$mode $corner has negative slack, see $report"
+}
+if {$slew_violations > 0} {
+  fail "$mode $corner has $slew_violations pins above $max_slew ps of slew, see $slew_report"
 }
 puts "flat_timing: PASS $mode $corner"
 exit 0

@@ -581,7 +581,12 @@ every partition port has 5 ns outside, half of the 10 ns period, which covers
 the top's 4 ns tester budget and up to 1 ns of top wiring.
 
 The sign-off command does not judge whether the levels' budgets match, so the
-project's flat timing script checks the whole path across the pin. The top's
+project's flat timing script checks the whole path across the pin. It also
+holds every pin of the flat hierarchy to the standard cell libraries' 320 ps
+slew limit, because a partition's timing view carries no slew limit on its
+inputs and the top's sign-off therefore does not judge the slew where a top
+net enters a partition; the top's sign-off ECO sets that limit on the design
+before its repair. The top's
 clock tree is balanced to the partitions' clock insertion delays, taken from
 their timing models, so that the registers at both ends of a partition port
 see the same clock.

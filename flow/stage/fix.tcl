@@ -78,6 +78,7 @@ global_route -start_incremental
 set leaf_far [expr {40 * $dbu}]
 set leaf_offset [expr {15 * $dbu}]
 set moved_leaves 0
+set moved_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -111,12 +112,38 @@ foreach net [$block getNets] {
   if {$far > $leaf_far && abs($cx - $dx) + abs($cy - $dy) > $leaf_offset} {
     $driver setLocation $cx $cy
     $driver setPlacementStatus PLACED
+    dict set moved_buffers [$driver getName] 1
     incr moved_leaves
     puts [format "Clock leaf %s: buffer moved %.1f um to its %d registers" [$net getName] \
       [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}] [llength $xs]]
   }
 }
 puts "7_fix: $moved_leaves clock leaf buffers moved"
+
+# The rest of the tree stays where it is
+# Every clock driver but the moved leaf buffers is held in place (FIRM)
+# until the fill, so that legalizing the buffers that repair adds cannot
+# push one aside. This does not guard the trunk's wires from their new
+# neighbours: in R20 the trunk kept its buffers and routes, yet the root
+# net's extracted load grew from 48.7 to 56.1 fF and the east trunk's from
+# 14.2 to 26.1 fF, by coupling to the repair's new wires in the channel, so
+# the slices' launch clock came later and the second round began 13 ps short
+# of setup into u_regs, which its repair recovered.
+set held_clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![dict exists $moved_buffers [$inst getName]] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      dict set held_clock_drivers [$inst getName] $inst
+    }
+  }
+}
+puts "7_fix: [dict size $held_clock_drivers] clock drivers held in place"
 
 # Port registers near their mean arrival
 # Sign-off holds each clock's port registers within 5% of the period of their
@@ -233,12 +260,27 @@ dict for {clock registers} $arrivals {
 }
 puts "7_fix: $moved_registers port registers moved to another leaf"
 
+# Slew at the partitions' inputs
+# The partitions' Liberty views carry no slew limit on their input pins, so
+# neither design repair nor the top's sign-off judged the slew there, and the
+# configuration bus's long channel wires reached up to 1.15 ns at a slice pin
+# (R19: 163 partition pins above 320 ps; flat timing -163.2 ps at SS on
+# cfg_wdata[12] into slice 3). The library's own limit, 320 ps, is set on the
+# whole design, so that it holds at the partition pins as well, and design
+# repair buffers the nets that miss it.
+set partition_max_slew 320
+set_max_transition $partition_max_slew [current_design]
+repair_design
+
 # Setup and hold
 # The flow's extraction reads up to 17 ps more setup slack than sign-off's on
 # the road port's paths (R18), so the setup margin here covers that.
+# Setup repair keeps every buffer: its buffer removal crashed OpenROAD
+# (signal 11 in Resizer::stitchTrees) in the second round of the R20 trial,
+# and the channel repeaters are buffers that it must not take out.
 set fix_setup_margin 20
 set fix_hold_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin $fix_setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $fix_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $fix_hold_margin
 set_placement_padding -global -left $legal_padding -right $legal_padding
 detailed_placement
@@ -259,13 +301,16 @@ foreach corner {slow fast} {
 report_stage_timing 7_fix_round_2
 set before [placement_snapshot]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin $fix_setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $fix_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 route_touched $before {} 2
 
 # Fill
+dict for {name inst} $held_clock_drivers {
+  $inst setPlacementStatus PLACED
+}
 set fillers {}
 foreach vt $::env(VT_LIST) {
   set tag [dict get $vt_tags $vt]

@@ -259,6 +259,17 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router; DRC not run
      - 86.9% with the partitions
+   * - R20
+     - ``38615cb``
+     - ``am_top``
+     - sign-off ECO with slew repair at the partition pins, then design-rule
+       repair (``8_drv``); full sign-off: SIGNOFF PASS (29 passed)
+     - +6.0 (func SS); +4,675.8 (shift SS)
+     - 0.0
+     - +38.2 (SS), +11.5 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.9% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -269,4 +280,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r12-converter-signed-off.rst``, ``r13-slice-second-route.rst``,
 ``r14-top-first-route.rst``, ``r15-slice-stronger-leaf.rst``,
 ``r16-partitions-signed-off.rst``, ``r17-top-own-trunk.rst``,
-``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``.
+``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``,
+``r20-partition-pin-slew.rst``.

@@ -130,3 +130,7 @@ drives 77 fF to slices 2 and 3, and inside each slice the port net runs to
 a chain of hold buffers ahead of the input buffer, with 1.15 ns of slew
 there. The slice's timing view gives scalar setup and hold on its inputs,
 so the top's sign-off cannot see it. It stays in ``signoff/pending``.
+
+Correction, from R20: the slew of 1.15 ns is at slice 3's pin, made by the
+top's 77 fF channel wire; the slice's first cell, a hold buffer, sits 4 um
+inside the pin. The chain of hold buffers behind it is not the cause.

@@ -30,16 +30,16 @@ am_slice,timed_endpoints,21660
 am_slice,wire_length_um,310235
 am_top,bench_event_interval_cycles,636
 am_top,bench_latency_cycles,532
-am_top,cell_area_um2,1201.2
+am_top,cell_area_um2,1228.96
 am_top,core_area_um2,204220
 am_top,die_area_um2,205492
-am_top,excepted_endpoints,70
-am_top,exceptions,5
-am_top,hold_slack_ns,0.004865
-am_top,max_delays_ns,0.943
+am_top,excepted_endpoints,128
+am_top,exceptions,6
+am_top,hold_slack_ns,0.011452
+am_top,max_delays_ns,10.943
 am_top,period_ns,0.943
-am_top,power_mw,280.999
-am_top,setup_slack_ns,-0.011756
+am_top,power_mw,281.02
+am_top,setup_slack_ns,0.006023
 am_top,synth_cells,4916
 am_top,timed_endpoints,6694
-am_top,wire_length_um,226280
+am_top,wire_length_um,227780

@@ -320,6 +320,210 @@ proc balance_trunks {} {
   puts "Trunk balance: delay buffers $inserted"
 }
 
+# Trunk balance on routed parasitics
+# The clock stage balances the groups on placement estimates, which take every
+# clock wire at M5's resistance. The trunk's long wires to the partitions'
+# pins and down the channel are routed on M5 to M7 at double spacing and came
+# out faster than estimated, so the north band, which had got 14 delay
+# buffers to wait for them, arrived 75 ps after the south band and 117 ps
+# after slice 3's registers at SS (R21). Flat timing of the hierarchy then
+# missed by 30.4 ps on paths from the north band into slices 0 and 3, and the
+# sign-off ECO hung north port registers one buffer higher to meet the port
+# skew. Once the database is routed and extracted, each group's chain of
+# delay buffers is shortened or lengthened to bring the groups to one
+# arrival, halfway between the slow and the fast corner, and axi_clk's chain
+# at its root follows the north band. A chain keeps its buffer nearest the
+# group's buffer, which drives the same wire as before, so a removed buffer
+# takes out its own delay as measured here; the nets that change lose their
+# wires and are routed again by the stage. The chain's first buffer, on the
+# trunk's own net, stays too, so that the trunk's wires are not touched.
+
+# Delay buffers ahead of an instance, nearest first
+proc delay_chain {inst} {
+  set chain {}
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set inst $driver
+  }
+  return $chain
+}
+
+# Rising arrival at an instance's input, halfway between the corners, in ps
+proc input_arrival {inst} {
+  set pin [get_pins [$inst getName]/A]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set values {}
+  dict for {clock corners} $times {
+    foreach corner {slow fast} {
+      lappend values [dict get $corners $corner]
+    }
+    break
+  }
+  return [expr {1e12 * ([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Takes count buffers out of the chain ahead of inst, behind its nearest one,
+# or puts count more ahead of it. Returns the nets that lost their wire.
+proc resize_delay_chain {inst count prefix} {
+  set block [ord::get_db_block]
+  set chain [delay_chain $inst]
+  if {$count > 0} {
+    set names [lmap buffer $chain {$buffer getName}]
+    set first 0
+    while {[lsearch -exact $names ${prefix}_$first] >= 0 || [$block findInst ${prefix}_$first] ne "NULL"} {
+      incr first
+    }
+    set head [expr {[llength $chain] ? [lindex $chain 0] : $inst}]
+    set old [[$head findITerm A] getNet]
+    delay_buffer_input $head $count $prefix $first
+    return [list $old]
+  }
+  set count [expr {-$count}]
+  if {$count == 0 || [llength $chain] < 3} {
+    return {}
+  }
+  set count [expr {min($count, [llength $chain] - 2)}]
+  set keep [lindex $chain 0]
+  set upstream [[[lindex $chain $count] findITerm A] getNet]
+  foreach buffer [lrange $chain 1 $count] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  [$keep findITerm A] connect $upstream
+  set wire [$upstream getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  return [list $upstream]
+}
+
+# Buffers to take out (negative) or put in (positive) to move an instance's
+# input from its arrival to target, at the chain's measured stage delay.
+proc chain_change {inst target} {
+  set chain [delay_chain $inst]
+  set now [input_arrival $inst]
+  if {[llength $chain] >= 3} {
+    # Delay of the buffers between the nearest and the first, one by one
+    set stages {}
+    set previous [input_arrival [lindex $chain 0]]
+    foreach buffer [lrange $chain 1 end-1] {
+      set here [input_arrival $buffer]
+      lappend stages [expr {$previous - $here}]
+      set previous $here
+    }
+    if {$target < $now} {
+      set best 0
+      set best_error [expr {abs($now - $target)}]
+      set arrival $now
+      for {set i 0} {$i < [llength $stages]} {incr i} {
+        set arrival [expr {$arrival - [lindex $stages $i]}]
+        if {abs($arrival - $target) < $best_error} {
+          set best [expr {$i + 1}]
+          set best_error [expr {abs($arrival - $target)}]
+        }
+      }
+      return [list [expr {-$best}] $now [expr {$now - [tcl::mathop::+ 0 {*}[lrange $stages 0 [expr {$best - 1}]]]}]]
+    }
+    set stage [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+  } else {
+    set stage 25.0
+  }
+  set count [expr {int(round(($target - $now) / $stage))}]
+  return [list [expr {max(0, $count)}] $now [expr {$now + max(0, $count) * $stage}]]
+}
+
+proc rebalance_trunks {} {
+  set block [ord::get_db_block]
+  if {[$block findInst clktrunk_root] eq "NULL"} {
+    return {}
+  }
+  sta::worst_slack_cmd max
+  set slow [trunk_groups slow]
+  set fast [trunk_groups fast]
+  set mean [dict map {group time} $slow {expr {($time + [dict get $fast $group]) / 2}}]
+  # Each group's earliest arrival with its chain cut to two buffers
+  set earliest {}
+  dict for {group time} $mean {
+    set inst [$block findInst [trunk_group_buffer $group]]
+    set chain [delay_chain $inst]
+    set cut 0.0
+    if {[llength $chain] >= 3} {
+      set cut [expr {[input_arrival [lindex $chain 0]] - [input_arrival [lindex $chain end-1]]}]
+    }
+    dict set earliest $group [expr {$time - $cut}]
+  }
+  # The target is the latest group's earliest arrival, so that the tree
+  # stays as short as its groups allow.
+  set target [tcl::mathfunc::max {*}[dict values $earliest]]
+  set touched {}
+  set moved {}
+  dict for {group time} $mean {
+    set inst [$block findInst [trunk_group_buffer $group]]
+    lassign [chain_change $inst [expr {[input_arrival $inst] + $target - $time}]] count before after
+    puts [format "Trunk rebalance: %-28s %6.1f ps slow, %6.1f ps fast, mean %6.1f ps, %+d buffers, %+.1f ps" \
+      $group [dict get $slow $group] [dict get $fast $group] $time $count [expr {$after - $before}]]
+    if {$count != 0} {
+      dict set moved $group $count
+      lappend touched {*}[resize_delay_chain $inst $count clkdelay_[regsub -all {\W} $group _]]
+    }
+  }
+  puts [format "Trunk rebalance: target %.1f ps, buffers %s" $target $moved]
+  return $touched
+}
+
+# axi_clk's chain at its root follows the north band, as in the clock stage
+proc rebalance_axi {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm axi_clk] getNet]
+  set head ""
+  foreach iterm [$root getITerms] {
+    set head [$iterm getInst]
+  }
+  if {$head eq "" || ![string match clkdelay_axi_clk_* [$head getName]]} {
+    return {}
+  }
+  # The chain's last buffer and the instance it drives
+  set last $head
+  while 1 {
+    set loads [[[$last findITerm Y] getNet] getITerms]
+    set next ""
+    foreach iterm $loads {
+      if {[$iterm isInputSignal] && [string match clkdelay_axi_clk_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set last $next
+  }
+  set sink ""
+  foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+    }
+  }
+  set offset [axi_offset]
+  lassign [chain_change $sink [expr {[input_arrival $sink] + $offset}]] count before after
+  puts [format "Trunk rebalance: axi_clk %.1f ps ahead of the north band, %+d buffers, %+.1f ps" \
+    $offset $count [expr {$after - $before}]]
+  if {$count == 0} {
+    return {}
+  }
+  return [resize_delay_chain $sink $count clkdelay_axi_clk]
+}
+
 # Crossing between the clocks
 # The tree builder balances core_clk's registers against the partitions'
 # insertion delay and crosses the partitions to reach the south band, so the
@@ -731,6 +935,9 @@ proc route_prepare_level {} {
 # buffer: buffer removal crashed OpenROAD (signal 11 in
 # Resizer::stitchTrees, R20 trial), and the channel repeaters must stay.
 # Hold keeps 15 ps, which left +11.5 ps at FF after the second round (R20).
+# Ahead of the repair, the trunk groups are balanced again on the extracted
+# parasitics (rebalance_trunks, rebalance_axi above), in the ECO stage and
+# again in the sign-off ECO, where it changes nothing once they are balanced.
 set eco_setup_margin 20
 set eco_hold_margin 15
 set eco_held_drivers {}
@@ -749,6 +956,9 @@ proc eco_repair_level {} {
     }
   }
   puts "5_eco: [dict size $eco_held_drivers] clock drivers held in place"
+  # New delay buffers stay free, so that legalization can place them.
+  set changed [concat [rebalance_trunks] [rebalance_axi]]
+  puts "5_eco: [llength $changed] clock nets changed by the trunk balance"
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin

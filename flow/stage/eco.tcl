@@ -1,6 +1,7 @@
 # ECO stage: last setup and hold repair on extracted parasitics of the routed database
 
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl

@@ -1,6 +1,7 @@
 # Sign-off ECO: one round on the extracted parasitics of the final database
 
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl

@@ -51,10 +51,17 @@ command_floorplan-$(1) = LEVEL=$(1) ODB=$(BUILD)/$(1)/$(call final_db,$(1)).odb 
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call own_level_commands,$(level))))
 
+# The SRAM views come first: the two partitions' builds start together, and
+# each would otherwise write them while the other's synthesis reads them
+# (seen in R22's run from empty, where both wrote the same files).
+command_views = $(MAKE) -j1 views $(SIGNOFF_MAKE_VARIABLES)
+
 # Steps in their order, each with the steps it waits for
-SIGNOFF_STEP_NAMES := build-am_converter build-am_slice abstracts build-am_top \
+SIGNOFF_STEP_NAMES := views build-am_converter build-am_slice abstracts build-am_top \
   run-am_converter run-am_slice run-am_top scan-shift xprop flat-timing \
   $(addprefix slvt-,$(SIGNOFF_LEVELS)) $(addprefix floorplan-,$(SIGNOFF_LEVELS))
+after_build-am_converter := views
+after_build-am_slice := views
 after_abstracts := build-am_converter build-am_slice
 after_build-am_top := abstracts
 after_run-am_converter := build-am_converter

@@ -2,8 +2,9 @@
 
 # Level builds
 # The narrowed slice shares the base slice's netlist, and the narrowed top
-# takes its pins from the base top's floorplan, so each waits for its base
-# build. The converter is frozen and keeps its base build and views.
+# takes its pins from the base top's floorplan. Each waits for the base step
+# that writes what it reads, and is then built beside the base level. The
+# converter is frozen and keeps its base build and views.
 NARROW_MAKE_VARIABLES = VARIANT=narrow ABSTRACT_STAGE=6_final THREADS=$(THREADS)
 command_build-am_slice-narrow = $(MAKE) -j1 slice-finish $(NARROW_MAKE_VARIABLES)
 command_abstracts-narrow = $(MAKE) -j1 slice-abstract partition-views $(NARROW_MAKE_VARIABLES)
@@ -41,9 +42,9 @@ $(foreach level,am_slice am_top,$(eval $(call narrow_level_commands,$(level))))
 NARROW_STEP_NAMES := build-am_slice-narrow abstracts-narrow build-am_top-narrow \
   run-am_slice-narrow run-am_top-narrow narrow-pins scan-shift-narrow flat-timing-narrow \
   slvt-am_slice-narrow slvt-am_top-narrow floorplan-am_slice-narrow floorplan-am_top-narrow
-after_build-am_slice-narrow := build-am_slice
+after_build-am_slice-narrow := synth-am_slice
 after_abstracts-narrow := build-am_slice-narrow abstracts
-after_build-am_top-narrow := abstracts-narrow build-am_top
+after_build-am_top-narrow := abstracts-narrow floorplan-base-top
 after_run-am_slice-narrow := build-am_slice-narrow
 after_run-am_top-narrow := build-am_top-narrow run-am_converter run-am_slice-narrow
 after_narrow-pins := build-am_top-narrow

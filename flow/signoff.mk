@@ -15,6 +15,7 @@ SIGNOFF_MAKE_VARIABLES = VARIANT=base ABSTRACT_STAGE=6_final THREADS=$(THREADS)
 command_build-am_converter = $(MAKE) -j1 converter-finish $(SIGNOFF_MAKE_VARIABLES)
 command_build-am_slice = $(MAKE) -j1 slice-finish $(SIGNOFF_MAKE_VARIABLES)
 command_abstracts = $(MAKE) -j1 converter-abstract slice-abstract partition-views $(SIGNOFF_MAKE_VARIABLES)
+command_floorplan-base-top = $(MAKE) -j1 top-floorplan $(SIGNOFF_MAKE_VARIABLES)
 command_build-am_top = $(MAKE) -j1 top-vt $(SIGNOFF_MAKE_VARIABLES)
 
 # Sign-off runs
@@ -53,17 +54,22 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call own_level_commands,$(level))))
 
 # The SRAM views come first: the two partitions' builds start together, and
 # each would otherwise write them while the other's synthesis reads them
-# (seen in R22's run from empty, where both wrote the same files).
+# (seen in the first run from empty, where both wrote the same files).
 command_views = $(MAKE) -j1 views $(SIGNOFF_MAKE_VARIABLES)
+# The slice's netlist and the top's floorplan are steps of their own too,
+# since the narrowed outline's builds read them and run beside the base's.
+command_synth-am_slice = $(MAKE) -j1 synth-am_slice $(SIGNOFF_MAKE_VARIABLES)
 
 # Steps in their order, each with the steps it waits for
-SIGNOFF_STEP_NAMES := views build-am_converter build-am_slice abstracts build-am_top \
+SIGNOFF_STEP_NAMES := views synth-am_slice build-am_converter build-am_slice abstracts floorplan-base-top build-am_top \
   run-am_converter run-am_slice run-am_top scan-shift xprop flat-timing \
   $(addprefix slvt-,$(SIGNOFF_LEVELS)) $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 after_build-am_converter := views
-after_build-am_slice := views
+after_synth-am_slice := views
+after_build-am_slice := synth-am_slice
 after_abstracts := build-am_converter build-am_slice
-after_build-am_top := abstracts
+after_floorplan-base-top := abstracts
+after_build-am_top := floorplan-base-top
 after_run-am_converter := build-am_converter
 after_run-am_slice := build-am_slice
 after_run-am_top := build-am_top run-am_converter run-am_slice

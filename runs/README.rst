@@ -313,6 +313,51 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      -
      - 56.0% of 39,180 um2 after the tree
+   * - R22
+     - ``ac0c1c4``
+     - ``am_converter``
+     - ``make signoff`` from an empty build folder; full sign-off: SIGNOFF
+       PASS (27 passed, lock not applicable in the clone)
+     - +7.3 (func SS); +4,630.3 (shift SS)
+     - 0.0
+     - +40.0 (SS), +2.0 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.0% of 7,725 um2
+   * - R22
+     - ``ac0c1c4``
+     - ``am_slice``
+     - ``make signoff`` from an empty build folder; full sign-off: SIGNOFF
+       PASS (28 passed, lock not applicable in the clone)
+     - +6.4 (func SS); +141.8 (shift SS)
+     - 0.0
+     - +22.1 (SS), +3.7 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 52.0% of 42,205 um2
+   * - R22
+     - ``ac0c1c4``
+     - ``am_top``
+     - ``make signoff`` from an empty build folder, trunk balanced on the
+       routed wires; full sign-off: SIGNOFF PASS (29 passed); own flat timing
+       -38.7 ps at func SS
+     - +13.3 (func SS); +4,712.4 (shift SS)
+     - 0.0
+     - +45.7 (SS), +14.0 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.9% with the partitions
+   * - R22
+     - ``ac0c1c4``
+     - ``am_slice``, narrowed
+     - built to GDS by hand beside the base run at 149.0 um; sign-off:
+       by hand, clocks failed (clock slew 147.8 ps at TT on 14 pins), DRC not finished at the time of writing
+     - +10.9 (func SS); +165.7 (shift SS)
+     - 0.0
+     - +30.4 (SS), +11.6 (FF)
+     - 0
+     - 0 router, DRC not finished
+     - 56.1% of 39,180 um2
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -324,4 +369,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r14-top-first-route.rst``, ``r15-slice-stronger-leaf.rst``,
 ``r16-partitions-signed-off.rst``, ``r17-top-own-trunk.rst``,
 ``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``,
-``r20-partition-pin-slew.rst``, ``r21-one-pass-rebuild.rst``.
+``r20-partition-pin-slew.rst``, ``r21-one-pass-rebuild.rst``,
+``r22-make-signoff-from-empty.rst``.

@@ -195,7 +195,7 @@ procedure met no such leaf (clock slew 47.0 ps). Since commit ``72f6599``
 the dummy load no longer marks a branch and moves with its leaf's buffer;
 run on R23's ``8_vt``, the procedure finds this leaf and no other. A fix on
 the routed database was not made: a new top build and sign-off would not
-have ended within this session.
+have ended before the machine stopped.
 
 The narrowed slice
 ------------------
@@ -246,6 +246,19 @@ traced. The ECO stage does not time the rerouted database again, so
 nothing in the flow saw the miss. Not yet fixed. The narrowed top's build, started at 23:43 with ``72f6599``'s clock
 stage, had placed (setup WNS +33.9 ps, hold +4.4 ps, overflow 0) and was in
 its clock stage when this was written.
+
+How the run ended
+-----------------
+
+The run stopped at about 23:57 UTC, when the machine stopped all its jobs,
+in the top's sign-off run: its result folder holds IR (0.53% worst
+drop on VDD) and routing (no violations) but no verdict, and the steps file
+has no result for ``run-am_top``, flat timing or the hand-off. The last
+step results on record (``build/signoff/steps/*.result``): build of
+``am_converter`` 5,535 s, ``am_slice`` 8,489 s, abstracts 565 s, base top
+floorplan 124 s, ``am_top`` 7,329 s, sign-off of ``am_converter`` 1,750 s
+and ``am_slice`` 3,478 s, scan shift 219 s, each with status 0. R24 is the
+next run from empty, on the fixes named below.
 
 Not done or not checked
 -----------------------

@@ -662,6 +662,7 @@ proc split_spread_leaves_once {} {
     }
     set driver ""
     set sinks {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       set master_name [[[$iterm getInst] getMaster] getName]
@@ -677,10 +678,16 @@ proc split_spread_leaves_once {} {
         }
         if {!$dummy} {
           lappend sinks $iterm
+        } else {
+          lappend dummies [$iterm getInst]
         }
       }
     }
-    if {$driver eq "" || [llength $sinks] < 4 \
+    # A leaf splits down to two sinks. In R24 the tree builder gave one
+    # south leaf 7 registers over 398 um; halved by count, its part of 3
+    # still spanned 245 um, was never split again, and reached 337 ps of
+    # slew at SS (limit 320) on its far register's clock pin.
+    if {$driver eq "" || [llength $sinks] < ($leaf ? 2 : 4) \
         || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
@@ -703,9 +710,23 @@ proc split_spread_leaves_once {} {
     if {max($dx, $dy) <= $limit} {
       continue
     }
+    # The cut falls where the larger part spans least along the longer
+    # side: the median where the sinks spread evenly, the widest gap where
+    # they sit in groups (as in the slice's flow).
     set axis [expr {$dx > $dy ? 1 : 2}]
     set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
+    set coords [lmap p $points {lindex $p $axis}]
+    set count [llength $points]
+    set half [expr {$count / 2}]
+    set best_span ""
+    for {set k 1} {$k < $count} {incr k} {
+      set span [expr {max([lindex $coords $k-1] - [lindex $coords 0], [lindex $coords end] - [lindex $coords $k])}]
+      if {$best_span eq "" || $span < $best_span
+          || ($span == $best_span && abs($k - $count / 2.0) < abs($half - $count / 2.0))} {
+        set best_span $span
+        set half $k
+      }
+    }
     set near [lrange $points 0 [expr {$half - 1}]]
     set far [lrange $points $half end]
 
@@ -728,6 +749,14 @@ proc split_spread_leaves_once {} {
       set cy [expr {round([::tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / double([llength $group]))}]
       $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
+    }
+    # A dummy load stays on the first buffer's net and moves with it. Left
+    # where it stood, one was 780 ps of slew from its moved buffer at the
+    # clock stage (a trial on R24's placement).
+    lassign [$driver getLocation] bx by
+    foreach dummy $dummies {
+      $dummy setLocation $bx $by
+      $dummy setPlacementStatus PLACED
     }
     puts [format "Clock leaf %s: sinks over %.1f um, split %d + %d" [$net getName] \
       [expr {max($dx, $dy) / double($dbu)}] [llength $near] [llength $far]]

@@ -110,6 +110,29 @@ dict for {name found} $port_registers {
   if {$above_found eq "" || abs([lindex $above_found 1] - $mean) >= $time - $mean} {
     continue
   }
+  # Only onto a short net above the leaf
+  # The net above is rerouted once a register joins it. In R24 one register
+  # went onto the net that feeds eleven of the south band's leaves, 132 um
+  # long: rerouted, it rose from 4.0 to 6.2 kOhm of wire, the farthest
+  # leaf's input slew reached 280 ps at FF and another register on that net
+  # 337 ps at SS (limit 320), and hold fell from +15.7 to -2.4 ps at FF. A
+  # register stays on its leaf unless the pins of the net above span at
+  # most clock_leaf_max_span (60 um); it stood 33.5 ps after the mean there,
+  # against the port skew limit of 47.2 ps.
+  set xs {}
+  set ys {}
+  foreach iterm [$above getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set above_span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$above_span > $clock_leaf_max_span} {
+    puts [format "Port register %s: %.1f ps after the mean, left on %s, since %s spans %.1f um" $name \
+      [expr {($time - $mean) * 1e12}] [$leaf getName] [$above getName] $above_span]
+    continue
+  }
   $clock_pin disconnect
   $clock_pin connect $above
   incr raised

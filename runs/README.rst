@@ -406,6 +406,28 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router
      - 56.1% of 39,180 um2
+   * - R24
+     - ``f1bbf7b``
+     - ``am_converter``
+     - ``make signoff`` from an empty build folder, ECO hold margin 20 ps;
+       full sign-off: SIGNOFF PASS (28 passed)
+     - +7.2 (func SS); +4,630.2 (shift SS)
+     - 0.0
+     - +45.3 (SS), +12.4 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1% of 7,725 um2
+   * - R24
+     - ``f1bbf7b``
+     - ``am_slice``
+     - ``make signoff`` from an empty build folder, leaf split past dummy
+       loads, ECO hold margin 20 ps; full sign-off: SIGNOFF PASS (29 passed)
+     - +12.2 (func SS); +156.8 (shift SS)
+     - 0.0
+     - +30.1 (SS), +13.5 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 52.0% of 42,205 um2
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -418,4 +440,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r16-partitions-signed-off.rst``, ``r17-top-own-trunk.rst``,
 ``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``,
 ``r20-partition-pin-slew.rst``, ``r21-one-pass-rebuild.rst``,
-``r22-make-signoff-from-empty.rst``, ``r23-tabled-views-from-empty.rst``.
+``r22-make-signoff-from-empty.rst``, ``r23-tabled-views-from-empty.rst``,
+``r24-make-signoff-from-empty.rst``.

@@ -428,6 +428,19 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 52.0% of 42,205 um2
+   * - R24
+     - ``f1bbf7b``
+     - ``am_top``
+     - ``make signoff`` from an empty build folder; full sign-off: SIGNOFF
+       FAIL (26 passed; slack, clocks and electrical fail: clock slew 331.8
+       ps at TT on 4 pins from an unsplit 245 um leaf, hold -2.4 ps at FF
+       after the sign-off ECO round's port register move)
+     - +16.3 (func SS); +4,709.3 (shift SS)
+     - 0.0
+     - +44.9 (SS), -2.4 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,

@@ -218,9 +218,19 @@ The top's own sign-off run (14 jobs) fails::
             fail slew/func/TT: 331.84 ps (at most 60), u_admit.layer_event[7]$_SDFFE_PN0P_/CLK; 4 of 1143 pins over
             fail slew/shift/TT: the same pins
 
-and passes lock, size, structure, equiv, design, placement, grid, bench,
-parasitics, corners, coverage, crossings, rtl, macros, power, constrained,
-exceptions, gatesim, sdc, mutants, IR (see below), routing and LVS.
+and passes the other 26 checks, DRC and levels among them::
+
+    PASS  drc          3 of 3 items passed, 7050 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL am_top (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures (report.json): setup SS +16.3 ps (func), +4,709.3 ps (shift); hold SS +44.9, TT +22.3, FF -2.4 ps;
+      port skew at SS 32.7 ps (core_clk) and 9.9 ps (axi_clk); IR drop 0.53%; die 208,362 um2 (goal 208,500);
+      utilization 87.0% with the partitions; mutants 26 of 30 and 17 of 20; coverage 98.9% and 97.9%
+
+The run took 117.6 minutes (R22: 95.8), 82 minutes of it after LVS in the
+DRC deck's 424 windows, with the top's rebuild below running beside it from
+04:27.
 
 Two faults of the top's clock flow, both found in the flow's own reports:
 
@@ -286,8 +296,16 @@ Not done or not checked
 -----------------------
 
 - The top is not signed off in R24 (slack, electrical and clocks fail, for
-  the two causes above). The fixes (``780eaaa``) have run only in the
-  clock stage on R24's placement; the top's build from that stage with
-  them was started beside the run's last steps (below).
+  the two causes above). The fixes (``780eaaa``) have run in the clock
+  stage on R24's placement; a build of the top from that stage with them,
+  by hand in a copy of R24's build folder at ``780eaaa`` (12 threads,
+  ``nice 5``, beside R24's top sign-off), started at 04:27 and had reached
+  its ECO stage when this was written: global route setup -3.2 ps and hold
+  +19.4 ps (R24: -31.0 and +18.8), and on the extracted route setup -24.3
+  ps (TNS -308.7) and hold -0.9 ps before the ECO's repair, which ended at
+  setup +22.6 and hold +15.2 ps on estimated wires. Its own result is not
+  in this record.
+- The run's flat timing and hand-off steps had not ended when this was
+  written.
 - ``make signoff`` from an empty build folder has not passed at the top.
 - The narrowed outline was not built in this run.

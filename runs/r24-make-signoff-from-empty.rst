@@ -305,7 +305,11 @@ Not done or not checked
   ps (TNS -308.7) and hold -0.9 ps before the ECO's repair, which ended at
   setup +22.6 and hold +15.2 ps on estimated wires. Its own result is not
   in this record.
-- The run's flat timing and hand-off steps had not ended when this was
-  written.
+- Our flat timing of the hierarchy on the run's parasitics fails as well,
+  on a top that already fails: func at SS setup WNS -7.1 ps (one endpoint,
+  TNS -7.1 ps), func at FF hold WNS -8.3 ps (TNS -52.3 ps), and one pin
+  above 320 ps of slew in each corner; shift mode had not been read when
+  this was written. Its paths are not traced here.
+- The run's hand-off step had not ended when this was written.
 - ``make signoff`` from an empty build folder has not passed at the top.
 - The narrowed outline was not built in this run.

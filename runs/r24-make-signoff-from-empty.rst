@@ -292,19 +292,47 @@ parasitics hold reads 13 to 32 ps worse than the global route's estimate
 at every level (converter 20.0 to 2.1 ps, slice 20.0 to 6.7, top 18.8 to
 -13.5), so the ECO stage always has hold to repair.
 
+The top rebuilt with the fixes (by hand)
+----------------------------------------
+
+After the run's top sign-off had failed, the top was built again from its
+clock stage with ``780eaaa``, by hand, in a copy of R24's build folder
+(12 threads at ``nice 5``, with R24's top sign-off beside it until 05:48):
+clock 2.3 min, route 45.1, ECO 39.6, finish 0.6, sign-off ECO round 27.9,
+VT and GDS 1.4, from 04:27 to 06:24. The flow's lines::
+
+    4_cts: setup WNS -39.7 ps, TNS -39.7 ps; hold WNS 19.5 ps
+    5_route_global: setup WNS -3.2 ps, TNS -3.2 ps; hold WNS 19.4 ps
+    5_eco_before: setup WNS -24.3 ps, TNS -308.7 ps; hold WNS -0.9 ps
+    7_fix_before: setup WNS -45.5 ps, TNS -1325.7 ps; hold WNS 15.3 ps
+    7_fix: 0 port registers moved one buffer higher
+    8_vt: setup WNS 22.8 ps, TNS 0.0 ps; hold WNS 15.3 ps
+
+So the ECO stage's repair, +22.6 ps on estimated wires, left
+``u_regs.core_rdata`` at -45.5 ps once rerouted and extracted, and only
+the sign-off ECO round closed it: the ECO stage does not time its own
+rerouted database, and the sign-off round is the first to see it.
+
+``signoff run signoff/am_top.toml -j 14`` on that ``8_vt`` with every check
+but DRC (``--only``, the partitions' R24 runs beside it for ``levels``),
+from 06:49 to 07:26::
+
+    SIGNOFF PARTIAL am_top (not signed off): 28 passed; not applicable: frozen, antenna; not run: drc, rebuilt, faults, record
+    figures: setup func SS +8.7, TT +166.3, FF +244.5 ps; shift SS +4,741.6 ps;
+      hold SS +41.0, TT +28.1, FF +15.3 ps (both modes); clock slew at TT 39.1 ps;
+      port skew at SS 29.9 ps; IR drop 0.53%; die 208,362 um2; utilization 87.0%
+
+Slack, clocks and electrical now pass. DRC was not run (about 80 minutes
+at the top), and neither flat timing nor a ``make signoff`` from empty has
+run with these fixes: this is not a sign-off.
+
 Not done or not checked
 -----------------------
 
 - The top is not signed off in R24 (slack, electrical and clocks fail, for
-  the two causes above). The fixes (``780eaaa``) have run in the clock
-  stage on R24's placement; a build of the top from that stage with them,
-  by hand in a copy of R24's build folder at ``780eaaa`` (12 threads,
-  ``nice 5``, beside R24's top sign-off), started at 04:27 and had reached
-  its ECO stage when this was written: global route setup -3.2 ps and hold
-  +19.4 ps (R24: -31.0 and +18.8), and on the extracted route setup -24.3
-  ps (TNS -308.7) and hold -0.9 ps before the ECO's repair, which ended at
-  setup +22.6 and hold +15.2 ps on estimated wires. Its own result is not
-  in this record.
+  the two causes above). With the fixes (``780eaaa``) the top's rebuild by
+  hand passes 28 checks of its sign-off; its DRC, flat timing and a run
+  from empty are still to come.
 - Our flat timing of the hierarchy on the run's parasitics fails as well,
   on a top that already fails: func at SS setup WNS -7.1 ps (one endpoint,
   TNS -7.1 ps), func at FF hold WNS -8.3 ps (TNS -52.3 ps), and one pin

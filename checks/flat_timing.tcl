@@ -186,11 +186,63 @@ set ::clock_tree_built [expr {[setting FLAT_CLOCKS propagated] eq "propagated"}]
 # OpenSTA finds no path from the master to it (warning 1062) and gives it no
 # source latency, as sign-off does. That one warning is counted, not fatal.
 set outside {Warning 1062: generated clock axi_clk source pin axi_clk missing paths from master clock core_clk}
+
+# Reference registers of the port budgets
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, which sign-off's SDC helper measures over the registers that are
+# not inside a block. At the top's sign-off the partitions are blocks, so the
+# mean and the reference register are the top's own; here the partitions'
+# registers are leaf cells under their instances and would move the mean (in
+# R25 from the top's register at 559 ps to a slice register at 543 ps at SS,
+# 16 ps less time for every output port). The SDC is read through a copy that
+# leaves the registers under a partition instance out of that measure, so the
+# budgets count from the same register as at the top's sign-off.
+if {[llength $partitions]} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set helper {(?n)^source \S*/sdc\.tcl[ \t]*$}
+  if {[regexp -all $helper $text] != 1} {
+    fail "$sdc must source sign-off's SDC helper exactly once"
+  }
+  set instances {}
+  foreach {instance level} $partitions {
+    lappend instances $instance
+  }
+  set leave_out "
+# Added by checks/flat_timing.tcl: registers inside the partitions are left out
+# of the mean clock arrival, as at the top's sign-off, where they are blocks.
+set ::flat_partitions {[join $instances]}
+if {\[info commands ::clock_arrival::all_latencies\] ne {}} { rename ::clock_arrival::all_latencies {} }
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} \[::clock_arrival::all_latencies \$skip\] {
+    dict for {pin corners} \$pins {
+      if {\[lindex \[split \[sta::get_full_name \$pin\] /\] 0\] in \$::flat_partitions} continue
+      dict set found \$clock \$pin \$corners
+    }
+  }
+  return \$found
+}
+"
+  regexp -indices $helper $text where
+  set end [lindex $where 1]
+  set copy $out_dir/$mode.sdc
+  set handle [open $copy w]
+  puts -nonewline $handle "[string range $text 0 $end]\n$leave_out[string range $text [expr {$end + 1}] end]"
+  close $handle
+  set sdc $copy
+}
 if {[strict "read_sdc $sdc" {(?i)^\[?(warning|error).*$} {read_sdc $sdc} $outside]} {
   puts "flat_timing: axi_clk is generated outside the block (warning 1062 counted)"
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set comma [string first , $key]
+  puts "flat_timing: [string range $key 0 [expr {$comma - 1}]] budgets count from [string range $key [expr {$comma + 1}] end]"
 }
 
 # Clock gates in shift mode

@@ -441,6 +441,41 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 87.0% with the partitions
+   * - R25
+     - ``a34b5e1``
+     - ``am_converter``
+     - ``make signoff`` from an empty build folder; full sign-off: SIGNOFF
+       PASS (28 passed)
+     - +7.2 (func SS); +4,630.2 (shift SS)
+     - 0.0
+     - +45.3 (SS), +12.4 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1% of 7,725 um2
+   * - R25
+     - ``a34b5e1``
+     - ``am_slice``
+     - ``make signoff`` from an empty build folder; full sign-off: SIGNOFF
+       PASS (29 passed)
+     - +12.2 (func SS); +156.8 (shift SS)
+     - 0.0
+     - +30.1 (SS), +13.5 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 52.0% of 42,205 um2
+   * - R25
+     - ``a34b5e1``
+     - ``am_top``
+     - ``make signoff`` from an empty build folder, leaf split to two sinks;
+       full sign-off: SIGNOFF PASS (29 passed); own flat timing FAIL (-7.4
+       ps at SS on ``road_data[30]``, a reference-register fault of the
+       check, fixed in ``f59820a``, +8.7 ps with it)
+     - +8.7 (func SS); +4,741.6 (shift SS)
+     - 0.0
+     - +41.0 (SS), +15.3 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -454,4 +489,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r18-views-with-wires.rst``, ``r19-top-signoff-eco.rst``,
 ``r20-partition-pin-slew.rst``, ``r21-one-pass-rebuild.rst``,
 ``r22-make-signoff-from-empty.rst``, ``r23-tabled-views-from-empty.rst``,
-``r24-make-signoff-from-empty.rst``.
+``r24-make-signoff-from-empty.rst``,
+``r25-make-signoff-from-empty.rst``.

@@ -30,16 +30,16 @@ am_slice,timed_endpoints,21660
 am_slice,wire_length_um,306786
 am_top,bench_event_interval_cycles,636
 am_top,bench_latency_cycles,532
-am_top,cell_area_um2,1226.4
+am_top,cell_area_um2,1215.86
 am_top,core_area_um2,207074
 am_top,die_area_um2,208362
 am_top,excepted_endpoints,128
 am_top,exceptions,6
-am_top,hold_slack_ns,-0.002429
+am_top,hold_slack_ns,0.01529
 am_top,max_delays_ns,10.943
 am_top,period_ns,0.943
-am_top,power_mw,280.824
-am_top,setup_slack_ns,0.01628
+am_top,power_mw,280.708
+am_top,setup_slack_ns,0.008693
 am_top,synth_cells,4916
 am_top,timed_endpoints,6694
-am_top,wire_length_um,232146
+am_top,wire_length_um,231504

@@ -217,7 +217,11 @@ corners; the FF setup figure (+244.5 ps) again equals sign-off's. Hold at FF
 inside the flat hierarchy is +9.5 ps against the top's +15.3 ps, the
 partitions' internal paths seen with the top's wires. The by-hand pass is
 not a run of record: the ``make signoff`` from empty with ``f59820a`` is
-R26.
+R26. The new part of the check was seen to fail on a bad input: given a
+copy of the top's func SDC without the line that sources sign-off's SDC
+helper (``FLAT_SDC``), every session stops with ``flat_timing: FAIL ...
+must source sign-off's SDC helper exactly once`` and the check ends
+``FLAT TIMING FAIL``.
 
 The narrowed slice beside it
 ----------------------------

@@ -236,7 +236,20 @@ A second clone of ``a34b5e1`` built the narrowed slice
     5_route_global: setup WNS 0.2 ps, TNS 0.0 ps; hold WNS 13.3 ps
     6_final: core 39180 um2, cells and taps 4019 um2, macros 17977 um2, utilization 56.1%
 
-It reached GDS. Its sign-off was not run in this session.
+It reached GDS; its ECO stage read ``5_eco_before: setup WNS -19.9 ps,
+TNS -32.0 ps; hold WNS -0.9 ps`` and routed 777 nets again. Its sign-off by
+hand (``signoff run signoff/am_slice-narrow.toml -j 3`` at ``nice 19``
+beside R26, without ``--record``, the base slice's ``6_final`` from R25 as
+the frozen start) passed 26 checks, ``frozen`` among them (every port and
+pin where the base has it), and failed one::
+
+    FAIL  slack        35 of 36 items passed, 598 s
+            fail setup/func/SS: -0.000198 ns (at least 0), road_ready to u_drain.road_data_q[4]$_DFFE_PP_/D; 1 of 10748 endpoints miss
+
+DRC had not ended when this was written. The miss is 0.2 ps on one input
+path on the extracted wires after the ECO stage, which repairs on
+estimated wires and does not time its own rerouted database (the same gap
+as the top's ECO stage in R24); hold passes.
 
 Not done or not checked
 -----------------------
@@ -244,7 +257,8 @@ Not done or not checked
 - Flat timing failed in the run itself; it passes with ``f59820a`` by hand
   on the run's results, and R26 (``make signoff`` from empty at
   ``f59820a``) had started at 17:06 UTC when this was written.
-- The narrowed outline: its slice reached GDS beside the run, unsigned;
-  its top was not built.
+- The narrowed outline: its slice reached GDS beside the run and fails
+  its sign-off by hand by 0.2 ps of setup at SS on one input path; its top
+  was not built.
 - The hand-off folder was written (``handoff`` 62 s); its contents were not
   read here.

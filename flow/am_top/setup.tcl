@@ -47,6 +47,10 @@ set max_clock_layer M7
 set routing_adjustment 0.25
 set route_iterations 20
 
+# One ECO round: the sign-off ECO (flow/stage/fix.tcl) repairs on the
+# extracted final database after it.
+set eco_rounds 1
+
 # Scan controls in the flow
 # The flow frees scan_en and scan_mode with a zero input delay so that repair
 # buffers their nets. At the top they reach registers of both clocks and the

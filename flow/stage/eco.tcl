@@ -18,118 +18,157 @@ foreach corner {slow fast} {
 }
 report_stage_timing 5_eco_before
 
-# Placement before the repair
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+# Rounds
+# A round repairs on the parasitics at hand, legalizes, and routes again the
+# nets whose pins were added, resized or moved. The repair's new nets are
+# sized without wires, and the rerouted nets are not the ones it timed, so
+# the round's own result can miss: the narrowed slice built beside R25 came
+# out of one round 0.2 ps short of setup at sign-off. From the second round
+# on, the rerouted database is extracted in a session of its own and timed
+# first, and a round runs only while setup or hold is short of
+# eco_recheck_margin on those parasitics. A level sets eco_rounds 1 where a
+# later stage does the same (the top's sign-off ECO).
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
 }
-
-# The routed wires stay, and only nets whose pins were added, resized or
-# moved are routed again.
-global_route -start_incremental
-
-# Clock leaves
-# Legalization after the tree can leave a leaf's flops spread over 100 um
-# of a lane column, and the far ones then miss the clock slew limit. Such a
-# leaf's buffer is made stronger in place. Giving the far flops a buffer of
-# their own on the leaf buffer's input net slowed the trunk nets and broke
-# timing at hundreds of endpoints (R13).
-set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set leaf_span [expr {100 * [$block getDbUnitsPerMicron]}]
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+if {![info exists eco_recheck_margin]} {
+  set eco_recheck_margin 3
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set checked $build_dir/5_eco.round[expr {$round - 1}]
+    write_db $checked.odb
+    exec env EXTRACT_DB=$checked.odb EXTRACT_SPEF=$checked.spef \
+      openroad -no_init -no_splash -exit flow/stage/extract.tcl >& $build_dir/logs/5_eco.round[expr {$round - 1}].extract.log
+    foreach corner {slow fast} {
+      read_spef -corner $corner $checked.spef
+    }
+    report_stage_timing 5_eco_round[expr {$round - 1}]
+    set setup_wns [sta::worst_slack_cmd max]
+    set hold_wns [sta::worst_slack_cmd min]
+    file delete $checked.odb
+    if {$setup_wns >= $eco_recheck_margin * 1e-12 && $hold_wns >= $eco_recheck_margin * 1e-12} {
+      puts "5_eco: round [expr {$round - 1}] holds $eco_recheck_margin ps of setup and hold on its own parasitics"
+      break
+    }
+    puts "5_eco: round $round repairs on round [expr {$round - 1}]'s parasitics"
   }
-  set driver ""
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+
+  # Placement before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+
+  # The routed wires stay, and only nets whose pins were added, resized or
+  # moved are routed again.
+  global_route -start_incremental
+
+  if {$round == 1} {
+    # Clock leaves
+    # Legalization after the tree can leave a leaf's flops spread over 100 um
+    # of a lane column, and the far ones then miss the clock slew limit. Such a
+    # leaf's buffer is made stronger in place. Giving the far flops a buffer of
+    # their own on the leaf buffer's input net slowed the trunk nets and broke
+    # timing at hundreds of endpoints (R13).
+    set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set leaf_span [expr {100 * [$block getDbUnitsPerMicron]}]
+    set leaf_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {$driver eq "" || ![string match BUFx8* [[$driver getMaster] getName]] || [llength $xs] < 4} {
+        continue
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $leaf_span} {
+        $driver swapMaster $strong_leaf
+        lappend leaf_nets $net
+      }
+    }
+    puts "5_eco: [llength $leaf_nets] clock leaf buffers made stronger"
+  }
+
+  # Repair
+  # Small margins, since these parasitics are close to sign-off's. A level may
+  # set its own margins, or its own repair as the procedure eco_repair_level,
+  # with eco_release_level to follow legalization.
+  if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 5
+  }
+  if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 5
+  }
+  if {[info procs eco_repair_level] ne ""} {
+    eco_repair_level
+  } elseif {![info exists eco_repair] || $eco_repair} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  set_placement_padding -global -left $legal_padding -right $legal_padding
+  detailed_placement
+  if {[info procs eco_release_level] ne ""} {
+    eco_release_level
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  if {$driver eq "" || ![string match BUFx8* [[$driver getMaster] getName]] || [llength $xs] < 4} {
-    continue
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span > $leaf_span} {
-    $driver swapMaster $strong_leaf
-    lappend leaf_nets $net
-  }
-}
-puts "5_eco: [llength $leaf_nets] clock leaf buffers made stronger"
 
-# Repair
-# Small margins, since these parasitics are close to sign-off's. A level may
-# set its own margins, or its own repair as the procedure eco_repair_level,
-# with eco_release_level to follow legalization.
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 5
-}
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 5
-}
-if {[info procs eco_repair_level] ne ""} {
-  eco_repair_level
-} elseif {![info exists eco_repair] || $eco_repair} {
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-set_placement_padding -global -left $legal_padding -right $legal_padding
-detailed_placement
-if {[info procs eco_release_level] ne ""} {
-  eco_release_level
-}
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+  # Repair can insert a buffer and take it out again, which leaves the net
+  # without its wire, so every net without one is routed too.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set touched [$net getName] $net
     }
   }
-}
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "5_eco: round $round: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file [report_dir]/5_eco.round$round.congestion.rpt
+  global_connect
 
-# Repair can insert a buffer and take it out again, which leaves the net
-# without its wire, so every net without one is routed too.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
+  # Detailed route of the touched nets
+  # The router walks the whole block even for a few nets, so it runs only when
+  # the repair changed something.
+  if {[dict size $touched] > 0} {
+    detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_eco.round$round.drc.rpt -verbose 1
+    puts "5_eco: round $round: [detailed_route_num_drvs] router violations"
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "5_eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file [report_dir]/5_eco.congestion.rpt
-global_connect
-
-# Detailed route of the touched nets
-# The router walks the whole block even for a few nets, so it runs only when
-# the repair changed something.
-if {[dict size $touched] > 0} {
-  detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_eco.drc.rpt -verbose 1
-  puts "5_eco: [detailed_route_num_drvs] router violations"
 }
 
 save_stage 5_eco

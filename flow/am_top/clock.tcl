@@ -618,6 +618,12 @@ set hold_buffer_percent 100
 set route_repair 1
 set eco_repair 1
 
+# Repair at global route keeps every buffer. In the narrowed top, removing
+# buffers swung setup between -14 and -131 ps and then stopped the router's
+# incremental update (GRT-0229, an edge usage of 65535 in the north band,
+# R26). With the buffers kept, the same start reached +2.0 ps.
+set route_keep_buffers 1
+
 # Leaves spread by legalization
 # The bands are 11 um tall and crowded, and legalizing the hold buffers
 # spread one south leaf over 176 um (60 ps past the group's mean). Leaves

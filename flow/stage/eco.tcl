@@ -11,11 +11,21 @@ set spef $build_dir/5_route.spef
 exec env EXTRACT_DB=$build_dir/5_route.odb EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -exit flow/stage/extract.tcl >& $build_dir/logs/5_route.extract.log
 
-open_stage 5_route 1
-set_flow_dont_use
+# The parasitics come before the SDC, because the port budgets count from
+# the register nearest the mean clock arrival when the SDC is read, as at
+# sign-off. Read the other way round, the narrowed slice's budgets counted
+# from a register 14 ps later on its extracted wires, and the flow saw
+# +14.2 ps on road_ready where sign-off found -0.2 ps (R26).
+read_libraries
+read_db $build_dir/5_route.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_limits
+set_flow_dont_use
 report_stage_timing 5_eco_before
 
 # Rounds

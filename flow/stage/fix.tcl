@@ -11,11 +11,17 @@ set spef $build_dir/6_final.spef
 exec env EXTRACT_DB=$build_dir/6_final.odb EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -exit flow/stage/extract.tcl >& $build_dir/logs/6_final.extract.log
 
-open_stage 6_final 1
-set_flow_dont_use
+# Parasitics before the SDC, as in the ECO stage
+read_libraries
+read_db $build_dir/6_final.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_limits
+set_flow_dont_use
 report_stage_timing 7_fix_before
 
 set block [ord::get_db_block]

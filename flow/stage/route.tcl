@@ -25,7 +25,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 if {![info exists route_repair] || $route_repair} {
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  set setup_options {}
+  if {[info exists route_keep_buffers] && $route_keep_buffers} {
+    lappend setup_options -skip_buffer_removal
+  }
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_options
   repair_timing -hold -hold_margin $hold_margin
 }
 set_placement_padding -global -left $legal_padding -right $legal_padding

@@ -9,11 +9,17 @@ set spef $build_dir/7_fix.spef
 exec env EXTRACT_DB=$build_dir/7_fix.odb EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -exit flow/stage/extract.tcl >& $build_dir/logs/7_fix.extract.log
 
-open_stage 7_fix 1
-set_flow_dont_use
+# Parasitics before the SDC, as in the ECO stage
+read_libraries
+read_db $build_dir/7_fix.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_limits
+set_flow_dont_use
 report_stage_timing 8_vt_before
 
 # Swap

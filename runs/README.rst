@@ -476,6 +476,61 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 87.0% with the partitions
+   * - R26
+     - ``265353a``
+     - ``am_converter``
+     - ``make signoff`` of both outlines from an empty build folder; full
+       sign-off: SIGNOFF PASS (28 passed)
+     - +7.2 (func SS); +4,630.2 (shift SS)
+     - 0.0
+     - +45.3 (SS), +12.4 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1% of 7,725 um2
+   * - R26
+     - ``265353a``
+     - ``am_slice``
+     - as above; full sign-off: SIGNOFF PASS (29 passed)
+     - +12.2 (func SS); +156.8 (shift SS)
+     - 0.0
+     - +30.1 (SS), +13.5 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 52.0% of 42,205 um2
+   * - R26
+     - ``265353a``
+     - ``am_top``
+     - as above; full sign-off: SIGNOFF PASS (29 passed); every own script
+       passes, flat timing +8.7 ps at SS and hold +9.5 ps at FF
+     - +8.7 (func SS); +4,741.6 (shift SS)
+     - 0.0
+     - +41.0 (SS), +15.3 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0% with the partitions
+   * - R26
+     - ``265353a``
+     - ``am_slice`` narrowed
+     - as above, two ECO rounds; full sign-off: SIGNOFF FAIL (28 passed,
+       slack failed: setup at SS on ``road_ready``, budgets counted from
+       another register in the flow, fixed in ``8e0c66c``)
+     - -0.2 (func SS); +189.9 (shift SS)
+     - -0.2
+     - +34.1 (SS), +18.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1% of 39,180 um2
+   * - R26
+     - ``265353a``
+     - ``am_top`` narrowed
+     - global route: stopped in setup repair by GRT-0229 (buffer removal,
+       fixed in ``8e0c66c``)
+     - -53.8 (func SS, before repair)
+     -
+     -
+     - 0
+     -
+     - 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -490,4 +545,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r20-partition-pin-slew.rst``, ``r21-one-pass-rebuild.rst``,
 ``r22-make-signoff-from-empty.rst``, ``r23-tabled-views-from-empty.rst``,
 ``r24-make-signoff-from-empty.rst``,
-``r25-make-signoff-from-empty.rst``.
+``r25-make-signoff-from-empty.rst``,
+``r26-make-signoff-both-outlines.rst``.

@@ -531,6 +531,29 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      -
      - 86.6% with the partitions
+   * - R27
+     - ``8e0c66c``
+     - ``am_slice`` narrowed
+     - rebuilt by hand from R26's route stage; full sign-off: SIGNOFF PASS
+       (29 passed)
+     - +4.1 (func SS); +189.9 (shift SS)
+     - 0.0
+     - +34.1 (SS), +18.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1% of 39,180 um2
+   * - R27
+     - ``8e0c66c``
+     - ``am_top`` narrowed
+     - rebuilt by hand from its floorplan on R26's base files; full
+       sign-off: SIGNOFF PASS (31 passed); every own script passes, flat
+       timing +11.0 ps at SS and hold +12.4 ps at FF
+     - +20.3 (func SS); +4,741.6 (shift SS)
+     - 0.0
+     - +44.6 (SS), +15.1 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -546,4 +569,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r22-make-signoff-from-empty.rst``, ``r23-tabled-views-from-empty.rst``,
 ``r24-make-signoff-from-empty.rst``,
 ``r25-make-signoff-from-empty.rst``,
-``r26-make-signoff-both-outlines.rst``.
+``r26-make-signoff-both-outlines.rst``,
+``r27-narrowed-outline.rst``.

@@ -162,8 +162,12 @@ Every own check of the narrowed outline passed::
 ``build/handoff/narrow`` with its manifest.
 
 Flat timing reads 9.3 ps less setup at SS (+11.0 ps) than the top's
-sign-off (+20.3 ps), where in R26's base outline the two agreed to the
-tenth of a ps. Both pass, and the cause was not looked into in this run.
+sign-off (+20.3 ps). Its worst path lies inside slice 3
+(``u_slice3/u_cfg.read_lane_q[0]`` to ``u_cfg.response_data_q[25]``,
+``build/signoff/flat-narrow/func_slow/paths.rpt``), which the top's
+sign-off sees only through the slice's view and which the slice's own
+sign-off covers. In R26's base outline the top's own worst path (+8.7 ps)
+was below every slice path, so the two figures agreed there.
 
 What is not closed
 ------------------

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_route.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 
@@ -176,7 +177,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The router walks the whole block even for a few nets, so it runs only when
   # the repair changed something.
   if {[dict size $touched] > 0} {
-    detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_eco.round$round.drc.rpt -verbose 1
+    eco_detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_eco.round$round.drc.rpt -verbose 1
     puts "5_eco: round $round: [detailed_route_num_drvs] router violations"
   }
 }

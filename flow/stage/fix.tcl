@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_route.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 
@@ -196,7 +197,7 @@ foreach net [dict values $touched] {
 puts "7_fix: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file [report_dir]/7_fix.congestion.rpt
 global_connect
-detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/7_fix.drc.rpt -verbose 1
+eco_detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/7_fix.drc.rpt -verbose 1
 puts "7_fix: [detailed_route_num_drvs] router violations"
 
 # Fill

@@ -1,0 +1,89 @@
+# Detailed route of a routed database after an ECO
+#
+# On a routed database the detailed router keeps the wires of the nets that
+# the ECO did not touch, and reaches their pins through those wires. Once a
+# later pass rips such a net up near a marker, a pin without an access
+# point of its own stops the run with DRT-1231. R28's top stopped so in its
+# ECO stage on the scan enable pin of u_regs.cfg_wdata[31], a flop that the
+# repair had not moved, on a net (net4754) that was not routed again.
+# Routed again with that net's wire destroyed, the same ECO then stayed at
+# 98 markers from its 4th to its 20th pass, in the north and south bands
+# between nets that it had not touched, where R26's ECO had reached none.
+#
+# eco_detailed_route therefore runs detailed_route; where it stops with
+# DRT-1231 it destroys the wire of the named pin's net, which the next call
+# routes whole from its guides, and runs it again, at most
+# eco_route_attempts times in all. Where markers remain at the end, every
+# signal wire is destroyed and the block is routed once more from the
+# guides that global routing left in the database, as a first detailed
+# route would. Any other error, a pin named twice or a pin that cannot be
+# found stops the stage as before, and markers that remain after the full
+# route are left to the stage's own count.
+
+if {![info exists eco_route_attempts]} {
+  set eco_route_attempts 4
+}
+
+proc eco_detailed_route_attempts {args} {
+  global eco_route_attempts
+  set block [ord::get_db_block]
+  set named {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message options]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      if {$attempt > 1} {
+        puts "eco_detailed_route: routed on attempt $attempt; wires destroyed on [join $named {, }]"
+      }
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      return -options $options $message
+    }
+    if {$attempt >= $eco_route_attempts} {
+      error "eco_detailed_route: DRT-1231 again on $inst_name/$pin_name after $attempt attempts"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco_detailed_route: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_detailed_route: DRT-1231 names $inst_name/$pin_name, which has no net"
+    }
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    if {$net_name in $named} {
+      error "eco_detailed_route: DRT-1231 again on net $net_name ($inst_name/$pin_name) after its wire was destroyed"
+    }
+    lappend named $net_name
+    set wire [$net getWire]
+    set had_wire [expr {$wire ne "NULL"}]
+    if {$had_wire} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco_detailed_route: attempt $attempt stopped with DRT-1231 on $inst_name/$pin_name; net $net_name (wire [expr {$had_wire ? "destroyed" : "absent"}]) is routed whole in attempt [expr {$attempt + 1}]"
+  }
+}
+
+proc eco_detailed_route {args} {
+  eco_detailed_route_attempts {*}$args
+  set markers [detailed_route_num_drvs]
+  if {$markers == 0} {
+    return
+  }
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_detailed_route: $markers markers remain; the wires of all $destroyed routed signal nets are destroyed and the block is routed again from its guides"
+  eco_detailed_route_attempts {*}$args
+}

@@ -37,17 +37,20 @@ $(foreach level,am_slice am_top,$(eval $(call narrow_level_commands,$(level))))
 
 # Steps in their order, each with the steps it waits for
 # The base steps that a narrowed step reads come first: the partition views
-# step writes the converter's views too, and the frozen tables compare with
-# the base levels' final databases.
+# step writes the converter's views too, and the frozen tables and the pin
+# check compare with the base levels' final databases, so the narrowed
+# levels' sign-off runs and the pin check wait for the base builds. In R28
+# the narrowed top's build ended before the base top's could have, and its
+# sign-off and pin check started with no base top database to compare with.
 NARROW_STEP_NAMES := build-am_slice-narrow abstracts-narrow build-am_top-narrow \
   run-am_slice-narrow run-am_top-narrow narrow-pins scan-shift-narrow flat-timing-narrow \
   slvt-am_slice-narrow slvt-am_top-narrow floorplan-am_slice-narrow floorplan-am_top-narrow
 after_build-am_slice-narrow := synth-am_slice
 after_abstracts-narrow := build-am_slice-narrow abstracts
 after_build-am_top-narrow := abstracts-narrow floorplan-base-top
-after_run-am_slice-narrow := build-am_slice-narrow
-after_run-am_top-narrow := build-am_top-narrow run-am_converter run-am_slice-narrow
-after_narrow-pins := build-am_top-narrow
+after_run-am_slice-narrow := build-am_slice-narrow build-am_slice
+after_run-am_top-narrow := build-am_top-narrow build-am_top run-am_converter run-am_slice-narrow
+after_narrow-pins := build-am_top-narrow build-am_top build-am_slice-narrow build-am_slice
 after_scan-shift-narrow := build-am_top-narrow
 after_flat-timing-narrow := run-am_converter run-am_slice-narrow run-am_top-narrow
 after_slvt-am_slice-narrow := build-am_slice-narrow

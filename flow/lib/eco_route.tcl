@@ -10,15 +10,22 @@
 # 98 markers from its 4th to its 20th pass, in the north and south bands
 # between nets that it had not touched, where R26's ECO had reached none.
 #
-# eco_detailed_route therefore runs detailed_route; where it stops with
-# DRT-1231 it destroys the wire of the named pin's net, which the next call
-# routes whole from its guides, and runs it again, at most
-# eco_route_attempts times in all. Where markers remain at the end, every
-# signal wire is destroyed and the block is routed once more from the
-# guides that global routing left in the database, as a first detailed
-# route would. Any other error, a pin named twice or a pin that cannot be
-# found stops the stage as before, and markers that remain after the full
-# route are left to the stage's own count.
+# The routed database was then opened in a session of its own, every signal
+# wire destroyed and the block routed again from its guides: 0 markers in
+# five passes. The same full route in the ECO stage's own session, after
+# its two attempts, stayed at the same 98 markers, so it runs in a session
+# of its own here too.
+#
+# eco_detailed_route runs detailed_route; where it stops with DRT-1231 it
+# destroys the wire of the named pin's net, which the next call routes whole
+# from its guides, and runs it again, at most eco_route_attempts times in
+# all. Any other error, a pin named twice or a pin that cannot be found
+# stops the stage as before. eco_full_reroute, called once the stage has
+# saved its database, does nothing if the stage's last route left no
+# marker; otherwise flow/lib/full_reroute.tcl, in a session of its own,
+# destroys every signal wire of the saved database, routes it again from
+# the guides that global routing left in it, and writes it (and the DEF)
+# back. Markers that remain then are left to the stage's log and sign-off.
 
 if {![info exists eco_route_attempts]} {
   set eco_route_attempts 4
@@ -69,21 +76,24 @@ proc eco_detailed_route_attempts {args} {
 
 proc eco_detailed_route {args} {
   eco_detailed_route_attempts {*}$args
-  set markers [detailed_route_num_drvs]
-  if {$markers == 0} {
+  set ::eco_route_markers [detailed_route_num_drvs]
+}
+
+proc eco_full_reroute {stage {def ""}} {
+  if {![info exists ::eco_route_markers] || $::eco_route_markers == 0} {
     return
   }
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  set markers $::eco_route_markers
+  puts "eco_full_reroute: $stage kept $markers markers; every signal net is routed again from its guides in a session of its own (logs/$stage.full.log)"
+  set log $::build_dir/logs/$stage.full.log
+  exec env REROUTE_DB=$::build_dir/$stage.odb REROUTE_DEF=$def \
+    REROUTE_DRC=[report_dir]/$stage.full.drc.rpt \
+    openroad -no_init -no_splash -exit flow/lib/full_reroute.tcl >& $log
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^full_reroute: \d+ router violations .*$} $text line]} {
+    error "eco_full_reroute: $log has no result line"
   }
-  puts "eco_detailed_route: $markers markers remain; the wires of all $destroyed routed signal nets are destroyed and the block is routed again from its guides"
-  eco_detailed_route_attempts {*}$args
+  puts $line
 }

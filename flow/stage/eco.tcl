@@ -183,3 +183,4 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 save_stage 5_eco
+eco_full_reroute 5_eco

@@ -213,4 +213,5 @@ check_placement -verbose
 save_stage 7_fix
 write_def $build_dir/7_fix.def
 write_verilog $build_dir/7_fix.v
+eco_full_reroute 7_fix $build_dir/7_fix.def
 report_stage_area 7_fix

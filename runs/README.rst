@@ -554,6 +554,41 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 86.6% with the partitions
+   * - R28
+     - ``ba413e8``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - ``make signoff`` from empty: SIGNOFF PASS (28, 29 and 29 passed),
+       own scripts pass
+     - +7.2, +12.3, +4.1 (func SS)
+     - 0.0
+     - +12.4, +13.5, +18.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1%, 52.0%, 56.1%
+   * - R28
+     - ``ba413e8``, then ``3b953aa``
+     - ``am_top``
+     - ``make signoff`` stopped in the ECO route (DRT-1231); finished by
+       hand from a full route of the ECO database; SIGNOFF PASS (29
+       passed); flat timing fails slew (329.9 ps against 320 at SS)
+     - +21.4 (func SS); +4,768.2 (shift SS)
+     - 0.0
+     - +44.4 (SS), +13.2 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.9% with the partitions
+   * - R28
+     - ``ba413e8``
+     - ``am_top`` narrowed
+     - built by ``make signoff``; sign-off run by hand once the base top
+       existed: SIGNOFF PASS (31 passed); every own script passes, flat
+       timing +11.0 ps at SS and hold +12.4 ps at FF
+     - +22.4 (func SS); +4,728.2 (shift SS)
+     - 0.0
+     - +47.7 (SS), +15.1 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -570,4 +605,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r24-make-signoff-from-empty.rst``,
 ``r25-make-signoff-from-empty.rst``,
 ``r26-make-signoff-both-outlines.rst``,
-``r27-narrowed-outline.rst``.
+``r27-narrowed-outline.rst``,
+``r28-make-signoff-eco-route.rst``.

@@ -140,3 +140,52 @@ proc check_constraints {} {
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
+
+# Port buffers of constant outputs
+# An output that the RTL ties to a constant reaches its port through a tie
+# cell and the port buffer. The partition's timing view has no arc for such a
+# port, so the level above sees no drive on it and its repair leaves a long
+# wire after it. R28's flat timing of the base outline read 329.9 ps of slew
+# at SS, against 320, where a slice's BUFx2 on cfg_rdata[30] drove 41 fF of
+# top wire. These buffers take the strongest drive that the flow uses for
+# repair; a BUFx6f holds 95 ps into 46 fF at SS.
+proc size_constant_port_buffers {{size BUFx6f}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUF[^_]*(_.*)$} $master -> suffix]} {
+        continue
+      }
+      set constant 0
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          if {[$driver isOutputSignal]
+              && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set constant 1
+          }
+        }
+      }
+      if {$constant && $master ne "$size$suffix"} {
+        replace_cell [$inst getName] $size$suffix
+        incr count
+      }
+    }
+  }
+  puts "Port buffers of constant outputs sized to $size: $count"
+}

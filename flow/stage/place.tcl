@@ -11,6 +11,7 @@ set_flow_dont_use
 
 # Port buffers
 buffer_ports -inputs -outputs
+size_constant_port_buffers
 
 # Global placement
 global_placement -timing_driven -density $place_density \

@@ -11,7 +11,6 @@ set_flow_dont_use
 
 # Port buffers
 buffer_ports -inputs -outputs
-size_constant_port_buffers
 
 # Global placement
 global_placement -timing_driven -density $place_density \

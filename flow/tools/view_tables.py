@@ -16,6 +16,15 @@ therefore writes, for each slew, each input's setup and hold slack with and
 without the derates, and the difference is added to that input's setup and
 hold constraints.
 
+An output that the partition holds at a constant (a tie cell behind its port
+buffer) has no arc in the view, and the level above then sees no drive on
+it: its repair took such a pin for an ideal driver and laid 41 fF of wire
+after it, and flat timing of R28's base outline read 329.9 ps of slew at SS
+at the far end, against 320 ps. Every output pin without an arc therefore
+gets a max_capacitance of 23.04 fF, the load at which the partitions' BUFx2
+port buffer gives 137 ps at SS, so that the level above buffers the net
+near the pin.
+
 Usage: view_tables.py OUT SLEW:VIEW:SLACKS ...   (slews in the view's time unit)
 A SLACKS file has one line per input: name, setup and hold slack with the
 derates, setup and hold slack without them ('INF' where nothing is timed).
@@ -24,6 +33,7 @@ import re
 import sys
 
 TEMPLATE = "constraint_slew"
+CONSTANT_OUTPUT_MAX_CAPACITANCE = 23.04
 SCALAR = re.compile(r'^(\s*)(rise|fall)_constraint\(scalar\) \{\s*$')
 VALUES = re.compile(r'^(\s*)values\("([^"]+)"\);\s*$')
 
@@ -60,6 +70,30 @@ def read_slacks(path):
 
 PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{\s*$')
 TYPE = re.compile(r'^\s*timing_type : (\w+);\s*$')
+CAPACITANCE = re.compile(r'^(\s*)capacitance : [0-9.]+;\s*$')
+
+
+def limit_constant_outputs(lines):
+    """Give each output pin without a timing group a max_capacitance."""
+    result = []
+    limited = []
+    i = 0
+    while i < len(lines):
+        match = PIN.match(lines[i])
+        if (match and i + 3 < len(lines)
+                and lines[i + 1].strip() == "direction : output;"
+                and CAPACITANCE.match(lines[i + 2])
+                and lines[i + 3].strip() == "}"):
+            indent = CAPACITANCE.match(lines[i + 2]).group(1)
+            result.extend(lines[i:i + 3])
+            result.append(f"{indent}max_capacitance : {CONSTANT_OUTPUT_MAX_CAPACITANCE:.4f};")
+            result.append(lines[i + 3])
+            limited.append(match.group(1))
+            i += 4
+            continue
+        result.append(lines[i])
+        i += 1
+    return result, limited
 
 
 def main(argv):
@@ -140,11 +174,14 @@ def main(argv):
         fail("the view has no lu_table_template to put the new one beside")
     if tables == 0:
         fail("the view has no scalar setup or hold constraint")
+    result, limited = limit_constant_outputs(result)
     with open(out, "w") as handle:
         handle.write("\n".join(result) + "\n")
     worst = max(corrections[0.0].values(), key=lambda pair: pair[0])
     print(f"view_tables: {out}: {tables} constraints tabled over input slews {slews}, "
-          f"derates added on {len(corrected)} inputs (setup up to {worst[0]:.1f} ps at an ideal edge)")
+          f"derates added on {len(corrected)} inputs (setup up to {worst[0]:.1f} ps at an ideal edge), "
+          f"max_capacitance {CONSTANT_OUTPUT_MAX_CAPACITANCE} on {len(limited)} outputs without arcs"
+          + (f" ({', '.join(limited)})" if limited else ""))
 
 
 if __name__ == "__main__":

@@ -589,6 +589,17 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 86.6% with the partitions
+   * - R29
+     - ``7e04498``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - ``make signoff`` from empty with stronger port buffers on constant
+       outputs; stopped at global route
+     - +0.3, -6.5, -15.6 (global route)
+     - 0.0, -9.3, -38.8
+     - +20.0, +18.9, +20.0
+     -
+     -
+     -
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -606,4 +617,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r25-make-signoff-from-empty.rst``,
 ``r26-make-signoff-both-outlines.rst``,
 ``r27-narrowed-outline.rst``,
-``r28-make-signoff-eco-route.rst``.
+``r28-make-signoff-eco-route.rst``,
+``r29-constant-port-buffers.rst``.

@@ -210,3 +210,59 @@ proc repair_timing {args} {
   flow_repair_timing {*}$args
   repeat_crossing_nets
 }
+
+# Buffers at the partitions' constant outputs
+# A partition output that the RTL holds at a constant has no arc in the
+# partition's view, so the top's timer puts no drive and no slew on its net.
+# R28's repair took such pins for ideal drivers: slice 2's cfg_rdata[30] drove
+# 168 um of the north band through its BUFx2, 329.9 ps of slew at SS in the
+# flat timing against 320. The views now give these pins a max_capacitance
+# of 23.04 fF (flow/tools/view_tables.py), but repair cannot meet it after
+# routing, since it sees no drive resistance to buffer against: R30's base top
+# kept slice 1's road_data[10] at 25.3 fF through 5_route, 5_eco and 7_fix,
+# and sign-off failed it. Each such pin therefore gets a buffer of the top's
+# own, placed at the pin before repair, which leaves the pin a stub and gives
+# the net a driver with arcs for repair to work on.
+set constant_output_buffer BUFx4f_ASAP7_75t_R
+
+# Output pins of the partitions' slow views that have no timing group
+proc constant_partition_outputs {} {
+  set names {}
+  foreach lib [env_list BLOCK_LIBS_SLOW] {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> cell]} {
+      error "constant_partition_outputs: no cell in $lib"
+    }
+    set ports [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : [0-9.]+;\s*(?:max_capacitance : [0-9.]+;\s*)?\}} $text]
+    foreach {all port} $ports {
+      foreach inst [get_cells -filter "ref_name == $cell"] {
+        lappend names [get_full_name $inst]/$port
+      }
+    }
+  }
+  return $names
+}
+
+proc buffer_constant_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [constant_partition_outputs] {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name port]} {
+      error "buffer_constant_outputs: $name is not an instance pin"
+    }
+    set iterm [[$block findInst $inst_name] findITerm $port]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $::constant_output_buffer -net [$net getName] \
+      -location $location -buffer_name constant_output
+    incr count
+  }
+  puts "Buffers at the partitions' constant outputs: $count"
+}

@@ -22,6 +22,11 @@ global_placement -timing_driven -density $place_density \
 scan_stitch $level [report_dir]/3_place.scan.rpt
 buffer_ports -inputs
 
+# The top's buffers at the partitions' constant outputs (flow/am_top/setup.tcl)
+if {[info commands buffer_constant_outputs] ne ""} {
+  buffer_constant_outputs
+}
+
 # Design repair and legalization
 estimate_parasitics -placement
 repair_design

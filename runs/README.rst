@@ -600,6 +600,40 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      -
      -
      -
+   * - R30
+     - ``9511d82``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - ``make signoff`` from empty: SIGNOFF PASS (28, 29 and 29 passed),
+       own scripts pass, figures as R28
+     - +7.2, +12.3, +4.1 (func SS)
+     - 0.0
+     - +12.4, +13.5, +18.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1%, 52.0%, 56.1%
+   * - R30
+     - ``9511d82``
+     - ``am_top``
+     - ``make signoff`` from empty: SIGNOFF FAIL, ``electrical`` (slice 1's
+       constant ``road_data[10]`` at 25.3 fF against the view's 23.04);
+       flat timing passes with no slew miss
+     - +19.3 (func SS); +4,724.2 (shift SS)
+     - 0.0
+     - +44.1 (SS), +7.9 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0% with the partitions
+   * - R30
+     - ``9511d82``
+     - ``am_top`` narrowed
+     - ``make signoff`` from empty: SIGNOFF PASS (31 passed); every own
+       script passes, flat timing +11.0 ps at SS and hold +12.4 ps at FF
+     - +20.2 (func SS); +4,708.1 (shift SS)
+     - 0.0
+     - +47.0 (SS), +14.9 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -618,4 +652,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r26-make-signoff-both-outlines.rst``,
 ``r27-narrowed-outline.rst``,
 ``r28-make-signoff-eco-route.rst``,
-``r29-constant-port-buffers.rst``.
+``r29-constant-port-buffers.rst``,
+``r30-make-signoff-view-limits.rst``.

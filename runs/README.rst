@@ -634,6 +634,20 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 86.6% with the partitions
+   * - R31
+     - ``98b1a54``
+     - all
+     - ``make signoff`` from empty, ended at about 09:12 UTC by a machine
+       shutdown: partitions built as R30, converter SIGNOFF PASS; base top
+       in its ECO stage's full route (1,096 markers after DRT-1231 twice),
+       narrowed top in ``7_fix``
+     - -11.5 (base top ``5_eco_before``); +12.7 (narrowed top
+       ``7_fix_before``)
+     -
+     - +15.5 (narrowed top ``7_fix_before``)
+     -
+     - 1,096 markers (base top, ECO route before the full route)
+     -
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -653,4 +667,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r27-narrowed-outline.rst``,
 ``r28-make-signoff-eco-route.rst``,
 ``r29-constant-port-buffers.rst``,
-``r30-make-signoff-view-limits.rst``.
+``r30-make-signoff-view-limits.rst``,
+``r31-constant-output-buffers.rst``.

@@ -648,6 +648,29 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      -
      - 1,096 markers (base top, ECO route before the full route)
      -
+   * - R32
+     - ``3a41bb5``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - ``make signoff`` from empty on a slower machine: SIGNOFF PASS (27,
+       28 and 28 passed; ``lock`` not applicable in the clone), figures
+       as R30
+     - +7.2, +12.3, +4.1 (func SS)
+     - 0.0
+     - +12.4, +13.5, +18.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.1%, 52.0%, 56.1%
+   * - R32
+     - ``3a41bb5``
+     - ``am_top``
+     - ``8_vt`` after the ECO stage's full route (DRT-1231 twice, 1,096
+       markers, then 0); sign-off not ended when recorded
+     - +21.7 (``8_vt``)
+     - 0.0
+     - +3.3 (``8_vt``, flow)
+     - 0
+     - 0 router
+     - 87.0% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -668,4 +691,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r28-make-signoff-eco-route.rst``,
 ``r29-constant-port-buffers.rst``,
 ``r30-make-signoff-view-limits.rst``,
-``r31-constant-output-buffers.rst``.
+``r31-constant-output-buffers.rst``,
+``r32-make-signoff-slower-machine.rst``.

@@ -11,7 +11,7 @@ It started at 09:13:30 UTC. Thread counts are the pinned ones: converter
 4, slice 8, top 12. From 11:21 UTC the narrowed outline's processes ran
 at nice 15, so that the base top's steps took the cores first; priority
 changes no result at a pinned thread count. This record was written
-while the run went on, at 14:50 UTC; the steps not listed below had not
+while the run went on, at 15:05 UTC; the steps not listed below had not
 ended then, and no later step is recorded here.
 
 The machine
@@ -86,3 +86,29 @@ it did after the attempts. The stage's log reads the result through
 ``eco_route_result``, since the router's marker count stops with
 DRT-0002 after a route that DRT-1231 ended; the first trial of the change
 stopped there, in a copy of R32's base top from its ``5_route.odb``.
+
+The second trial, the same ECO stage in that copy at 12 threads with the
+change, stopped at the same pin in its first pass, saved the stage, and
+began the full route 14 minutes after the stage's start (R32's began
+60 minutes after)::
+
+    eco_detailed_route: stopped with DRT-1231 on u_road_merge.relay\[1\].u_relay.spare_data\[17\]$_DFFE_PP_/SE; the block is routed again from its guides once the stage is saved
+    5_eco: round 1: route stopped at DRT-1231
+    eco_full_reroute: 5_eco stopped at DRT-1231; every signal net is routed again from its guides in a session of its own (logs/5_eco.full.log)
+    full_reroute: 9994 signal wires destroyed
+
+It destroyed 9,994 wires where R32's full route destroyed 10,068, since
+the nets that the stage had routed again had none yet, and routed the
+same guides: its first two passes ended at 3,795 and 994 markers, R32's
+figures. Its later passes had not ended when this record was written, so
+the change's end result is not yet compared with R32's 0 markers; the
+next ``make signoff`` is its first full run.
+
+The base top's sign-off
+-----------------------
+
+While ``run-am_top`` went on, its ``max_capacitance`` reports of the
+functional mode were read: the worst pin at SS, TT and FF is ``_7344_/Y``
+at 13.8 to 13.9 fF against 23.04 fF, so none of the constant outputs that
+failed R30's ``electrical`` check is near its limit. The check's verdict
+and the rest of the sign-off are not recorded here.

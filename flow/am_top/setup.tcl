@@ -51,6 +51,10 @@ set route_iterations 20
 # extracted final database after it.
 set eco_rounds 1
 
+# An ECO route that stops with DRT-1231 goes straight to the full route from
+# the guides (flow/lib/eco_route.tcl gives the runs behind it).
+set eco_full_on_access_error 1
+
 # Scan controls in the flow
 # The flow frees scan_en and scan_mode with a zero input delay so that repair
 # buffers their nets. At the top they reach registers of both clocks and the

@@ -26,6 +26,17 @@
 # destroys every signal wire of the saved database, routes it again from
 # the guides that global routing left in it, and writes it (and the DEF)
 # back. Markers that remain then are left to the stage's log and sign-off.
+#
+# A level that sets eco_full_on_access_error takes the full route at the
+# first DRT-1231 instead of the further attempts. At the base top these
+# attempts never ended clean: R28's second stayed at 98 markers, and R32's
+# (as R31's) stopped again with DRT-1231 on another net and its third stayed
+# at 1,096 markers from its 2nd pass to its 20th, in the north band. Each
+# attempt's first two passes walk the whole block (12 minutes each at 12
+# threads in R32), and R32's two further attempts took 65 minutes before
+# its full route began. The full route from the guides ended R28's at 0
+# markers. The full route runs as before, in its own session with the
+# attempts, since there every signal wire is new.
 
 if {![info exists eco_route_attempts]} {
   set eco_route_attempts 4
@@ -75,8 +86,32 @@ proc eco_detailed_route_attempts {args} {
 }
 
 proc eco_detailed_route {args} {
+  if {[info exists ::eco_full_on_access_error] && $::eco_full_on_access_error} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message options]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      set ::eco_route_markers [detailed_route_num_drvs]
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      return -options $options $message
+    }
+    puts "eco_detailed_route: stopped with DRT-1231 on $pin; the block is routed again from its guides once the stage is saved"
+    set ::eco_route_markers access
+    return
+  }
   eco_detailed_route_attempts {*}$args
   set ::eco_route_markers [detailed_route_num_drvs]
+}
+
+# The result of the stage's last ECO route, for its log. detailed_route_num_drvs
+# stops with DRT-0002 after a route that DRT-1231 ended.
+proc eco_route_result {} {
+  if {$::eco_route_markers eq "access"} {
+    return "route stopped at DRT-1231"
+  }
+  return "$::eco_route_markers router violations"
 }
 
 proc eco_full_reroute {stage {def ""}} {
@@ -84,7 +119,12 @@ proc eco_full_reroute {stage {def ""}} {
     return
   }
   set markers $::eco_route_markers
-  puts "eco_full_reroute: $stage kept $markers markers; every signal net is routed again from its guides in a session of its own (logs/$stage.full.log)"
+  if {$markers eq "access"} {
+    set kept "stopped at DRT-1231"
+  } else {
+    set kept "kept $markers markers"
+  }
+  puts "eco_full_reroute: $stage $kept; every signal net is routed again from its guides in a session of its own (logs/$stage.full.log)"
   set log $::build_dir/logs/$stage.full.log
   exec env REROUTE_DB=$::build_dir/$stage.odb REROUTE_DEF=$def \
     REROUTE_DRC=[report_dir]/$stage.full.drc.rpt \

@@ -178,7 +178,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the repair changed something.
   if {[dict size $touched] > 0} {
     eco_detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/5_eco.round$round.drc.rpt -verbose 1
-    puts "5_eco: round $round: [detailed_route_num_drvs] router violations"
+    puts "5_eco: round $round: [eco_route_result]"
   }
 }
 

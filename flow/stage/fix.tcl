@@ -198,7 +198,7 @@ puts "7_fix: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file [report_dir]/7_fix.congestion.rpt
 global_connect
 eco_detailed_route -droute_end_iter $route_iterations -output_drc [report_dir]/7_fix.drc.rpt -verbose 1
-puts "7_fix: [detailed_route_num_drvs] router violations"
+puts "7_fix: [eco_route_result]"
 
 # Fill
 set fillers {}

@@ -328,6 +328,8 @@ foreach master $sram_macros {
   if {[llength $cells]} {
     set_timing_derate -early -cell_delay 0.90 $cells
     set_timing_derate -late -cell_delay 1.10 $cells
+    set_timing_derate -late -cell_check 1.10 $cells
+    set_timing_derate -early -cell_check 1.10 $cells
   }
 }
 

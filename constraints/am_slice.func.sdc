@@ -20,7 +20,10 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 
 # On-chip variation
-# The bitmaps and pattern banks have only a typical view and get 10%.
+# The bitmaps and pattern banks have only a typical view and get 10%, on
+# their delays and on their setup and hold checks. A check factor above 1
+# tightens setup when late and hold when early; -cell_delay alone leaves
+# the check arcs as they are.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -28,6 +31,8 @@ set_timing_derate -late -net_delay 1.05
 set sram_masters [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $sram_masters
 set_timing_derate -late -cell_delay 1.10 $sram_masters
+set_timing_derate -late -cell_check 1.10 $sram_masters
+set_timing_derate -early -cell_check 1.10 $sram_masters
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -2,11 +2,13 @@
 // when address and data are both valid, and a write ahead of a waiting read.
 // Each access is handed to the core domain as a level request that is held
 // until the core raises its acknowledge, and the response is copied back
-// from registers that the core holds until the request falls.
+// from registers that the core holds until the request falls. The strobe goes
+// with a write's request, and the core checks it after the address decode.
+// Every reset that this module reads is a register of a clock that is timed
+// against axi_clk: rst_n on axi_clk, core_up on core_clk.
 module am_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_n,
-  input  logic        rst_sync_n,
 
   // Core side
   input  logic        core_up,
@@ -18,6 +20,7 @@ module am_axi_slave (
   output logic        req_write,
   output logic [19:0] req_addr,
   output logic [31:0] req_wdata,
+  output logic        req_strobe_full,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -59,10 +62,10 @@ module am_axi_slave (
   logic [31:0] read_data;
   logic        can_accept;
 
-  // An access is taken only when both domains are out of reset and the core
-  // has finished the previous one. After an AXI reset this keeps the readies
-  // low until a request taken before the reset has been completed.
-  assign can_accept = rst_sync_n && core_up && !core_busy;
+  // An access is taken only when the core is out of reset and has finished
+  // the previous one. After an AXI reset this keeps the readies low until a
+  // request taken before the reset has been completed.
+  assign can_accept = core_up && !core_busy;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -87,24 +90,29 @@ module am_axi_slave (
           end
         end
 
+        // The readies are high in these two states, so the access is taken
+        // only if its valids are still high at this edge. A master that was
+        // reset meanwhile has dropped them, and nothing is handed over.
         WRITE_ACCEPT: begin
           write_ready <= 1'b0;
-          req_write <= 1'b1;
-          if (s_axi_wstrb != 4'b1111) begin
-            state <= WRITE_RESPONSE;
-            write_valid <= 1'b1;
-            response <= RESP_SLVERR;
-          end else begin
-            state <= WAIT_CORE;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            req_write <= 1'b1;
             req_valid <= 1'b1;
+            state <= WAIT_CORE;
+          end else begin
+            state <= IDLE;
           end
         end
 
         READ_ACCEPT: begin
           read_ready <= 1'b0;
-          req_write <= 1'b0;
-          req_valid <= 1'b1;
-          state <= WAIT_CORE;
+          if (s_axi_arvalid) begin
+            req_write <= 1'b0;
+            req_valid <= 1'b1;
+            state <= WAIT_CORE;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         WAIT_CORE: begin
@@ -146,24 +154,16 @@ module am_axi_slave (
           state <= IDLE;
         end
       endcase
-
-      // The synchronizer output falls at once, a cycle ahead of rst_n, so
-      // the handshake outputs drop on the first edge of an AXI reset
-      if (!rst_sync_n) begin
-        write_ready <= 1'b0;
-        read_ready <= 1'b0;
-        write_valid <= 1'b0;
-        read_valid <= 1'b0;
-      end
     end
   end
 
-  // Request address and data
+  // Request address, data and strobe, taken at the handshake
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid) begin
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
-    end else if (state == READ_ACCEPT) begin
+      req_strobe_full <= s_axi_wstrb == 4'b1111;
+    end else if (state == READ_ACCEPT && s_axi_arvalid) begin
       req_addr <= s_axi_araddr;
     end
   end

@@ -13,6 +13,7 @@ module am_regs
   input  logic                   req_write,
   input  logic [19:0]            req_addr,
   input  logic [31:0]            req_wdata,
+  input  logic                   req_strobe_full,
   output logic                   core_busy,
   output logic                   core_ack,
   output logic [1:0]             core_resp,
@@ -195,8 +196,11 @@ module am_regs
           state <= RESPOND;
           core_resp <= RESP_OKAY;
           core_rdata <= '0;
+          // DECERR ranks ahead of SLVERR, the strobe's included
           if (!decoded) begin
             core_resp <= RESP_DECERR;
+          end else if (req_write && !req_strobe_full) begin
+            core_resp <= RESP_SLVERR;
           end else if (req_write && read_only) begin
             core_resp <= RESP_SLVERR;
           end else if (restricted && !config_open) begin
@@ -258,7 +262,7 @@ module am_regs
   // Register writes
   logic write_allowed;
 
-  assign write_allowed = state == CHECK && req_write && access_register && decoded
+  assign write_allowed = state == CHECK && req_write && req_strobe_full && access_register && decoded
                          && !(restricted && !config_open) && !threshold_invalid
                          && !enable_blocked;
 

@@ -9,7 +9,6 @@ module am_road_merge
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
-  input  logic                   port_rst_n,
 
   // Slices
   input  logic [SLICES-1:0]       slice_road_valid,
@@ -169,7 +168,7 @@ module am_road_merge
     .WIDTH(32)
   ) u_output (
     .clk(core_clk),
-    .rst_n(port_rst_n),
+    .rst_n(rst_n),
     .in_valid(merge_valid),
     .in_ready(output_ready),
     .in_data(merge_data),

@@ -94,13 +94,18 @@ module am_top
     axi_reset_n <= axi_rst_sync_n;
   end
 
-  assign core_up = core_rst_sync_n && core_reset_n;
+  // A reset is read as data only from a register of a clock that is timed
+  // against the reader's: the AXI slave reads the core reset from this
+  // core_clk register, which is synchronous to axi_clk, never the
+  // synchronizer output, whose fall is asynchronous to both clocks.
+  assign core_up = core_reset_n;
 
   // AXI slave
   logic        req_valid;
   logic        req_write;
   logic [19:0] req_addr;
   logic [31:0] req_wdata;
+  logic        req_strobe_full;
   logic        core_busy;
   logic        core_ack;
   logic [1:0]  core_resp;
@@ -109,7 +114,6 @@ module am_top
   am_axi_slave u_axi_slave (
     .axi_clk(axi_clk),
     .rst_n(axi_reset_n),
-    .rst_sync_n(axi_rst_sync_n),
     .core_up(core_up),
     .core_busy(core_busy),
     .core_ack(core_ack),
@@ -119,6 +123,7 @@ module am_top
     .req_write(req_write),
     .req_addr(req_addr),
     .req_wdata(req_wdata),
+    .req_strobe_full(req_strobe_full),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -166,6 +171,7 @@ module am_top
     .req_write(req_write),
     .req_addr(req_addr),
     .req_wdata(req_wdata),
+    .req_strobe_full(req_strobe_full),
     .core_busy(core_busy),
     .core_ack(core_ack),
     .core_resp(core_resp),
@@ -352,12 +358,9 @@ module am_top
   );
 
   // Road merge
-  // The output stage is reset by the synchronizer output as well, so that
-  // road_valid falls on the first edge of a core reset.
   am_road_merge u_road_merge (
     .core_clk(core_clk),
     .rst_n(merge_reset_n),
-    .port_rst_n(core_up),
     .slice_road_valid(slice_road_valid),
     .slice_road_ready(slice_road_ready),
     .slice_road_data(slice_road_data),

@@ -61,11 +61,19 @@ module am_axi_slave (
   logic [1:0]  response;
   logic [31:0] read_data;
   logic        can_accept;
+  logic        write_taken;
+  logic        read_taken;
 
   // An access is taken only when the core is out of reset and has finished
   // the previous one. After an AXI reset this keeps the readies low until a
   // request taken before the reset has been completed.
   assign can_accept = core_up && !core_busy;
+
+  // The readies are high in the two accept states, and only while the core
+  // is out of reset, so a handshake is taken there if the valids are still
+  // high. A master that was reset meanwhile has dropped them.
+  assign write_taken = state == WRITE_ACCEPT && core_up && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken = state == READ_ACCEPT && core_up && s_axi_arvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -90,12 +98,9 @@ module am_axi_slave (
           end
         end
 
-        // The readies are high in these two states, so the access is taken
-        // only if its valids are still high at this edge. A master that was
-        // reset meanwhile has dropped them, and nothing is handed over.
         WRITE_ACCEPT: begin
           write_ready <= 1'b0;
-          if (s_axi_awvalid && s_axi_wvalid) begin
+          if (write_taken) begin
             req_write <= 1'b1;
             req_valid <= 1'b1;
             state <= WAIT_CORE;
@@ -106,7 +111,7 @@ module am_axi_slave (
 
         READ_ACCEPT: begin
           read_ready <= 1'b0;
-          if (s_axi_arvalid) begin
+          if (read_taken) begin
             req_write <= 1'b0;
             req_valid <= 1'b1;
             state <= WAIT_CORE;
@@ -159,21 +164,25 @@ module am_axi_slave (
 
   // Request address, data and strobe, taken at the handshake
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid) begin
+    if (write_taken) begin
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
       req_strobe_full <= s_axi_wstrb == 4'b1111;
-    end else if (state == READ_ACCEPT && s_axi_arvalid) begin
+    end else if (read_taken) begin
       req_addr <= s_axi_araddr;
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
-  assign s_axi_bvalid = write_valid;
+  // Handshake outputs
+  // The reset registers gate them, so that they fall on the first edge of
+  // either reset, one edge ahead of the state, and no ready is high while
+  // the core logic is in reset.
+  assign s_axi_awready = write_ready && core_up && rst_n;
+  assign s_axi_wready = write_ready && core_up && rst_n;
+  assign s_axi_arready = read_ready && core_up && rst_n;
+  assign s_axi_bvalid = write_valid && rst_n;
   assign s_axi_bresp = response;
-  assign s_axi_rvalid = read_valid;
+  assign s_axi_rvalid = read_valid && rst_n;
   assign s_axi_rresp = response;
   assign s_axi_rdata = read_data;
 

@@ -51,6 +51,8 @@ module am_road_merge
   logic [31:0]              merge_data;
   logic                     merge_free;
   logic                     output_ready;
+  logic                     output_valid;
+  logic                     port_ready;
 
   // Slice relays
   for (genvar s = 0; s < SLICES; s++) begin : relay
@@ -164,6 +166,12 @@ module am_road_merge
   end
 
   // Output stage
+  // The port's valid and ready are gated by the reset register, so that
+  // road_valid falls on the first edge of a core reset, one edge ahead of
+  // the stage itself.
+  assign road_valid = output_valid && rst_n;
+  assign port_ready = road_ready && rst_n;
+
   am_skid_buffer #(
     .WIDTH(32)
   ) u_output (
@@ -172,8 +180,8 @@ module am_road_merge
     .in_valid(merge_valid),
     .in_ready(output_ready),
     .in_data(merge_data),
-    .out_valid(road_valid),
-    .out_ready(road_ready),
+    .out_valid(output_valid),
+    .out_ready(port_ready),
     .out_data(road_data)
   );
 

@@ -217,9 +217,9 @@ synchronizer and the registered reset behind it. The order at power-up is:
    domains are out of reset and the core side has no access outstanding, and
    an access presented earlier simply waits.
 4. Write ``COMMAND`` = 1 to clear every pattern bank and module map, and
-   poll ``STATUS`` until ``CLEAR_BUSY`` is 0 (256 ``core_clk`` cycles). SRAM
-   contents are random after power-up and survive a reset, so this step is
-   needed after every power-up.
+   poll ``STATUS`` until ``CLEAR_BUSY`` is 0. SRAM contents are random
+   after power-up and survive a reset, so this step is needed after every
+   power-up.
 5. Load the module maps, the patterns and ``THRESHOLD``, then set
    ``CTRL.ENABLE``. The block discards stubs until all six layers have
    aligned on one event.
@@ -512,7 +512,9 @@ mark them as estimates.
    ================================== ===================================== ====================================================
    Slow-corner timing through an SRAM The kit's SRAM views, which have a    Every SRAM input and output is registered next to
                                       typical corner only and are timed     the macro, and these paths lie inside the partitions
-                                      with a 10% derate at every corner
+                                      with a 10% derate at every corner,
+                                      on their delays and on their setup
+                                      and hold checks
    The top's timing, drop and power   The partitions' abstracts, a LEF with Flat timing of the whole hierarchy (below)
                                       the inside blocked, and Liberty
                                       views written from the extracted

@@ -192,14 +192,17 @@ forwarded in the current event. An ID equal to one of them is dropped and
 counted in ``REPEAT_COUNT``; any other ID is forwarded and enters the history,
 pushing out the oldest. The history is emptied by the layer's end word.
 
+The converter's counters leave out words that alignment or a stop discards,
+and include the words of events that the top later refuses.
+
 Event alignment
 ~~~~~~~~~~~~~~~
 
 After a core reset, and whenever ``CTRL.ENABLE`` goes from 0 to 1, the
 converter discards all six layers until they are aligned on one event:
 
-1. Each layer discards words and records the number ``n_k`` of the latest
-   end word that it has received.
+1. From the start of alignment, each layer discards words and records the
+   number ``n_k`` of the latest end word that it has received since then.
 2. When all six layers have recorded a number, that is, in the cycle in which
    the last layer receives its first end word, the first forwarded event is
    ``E = n_max + 2`` (mod 256), where ``n_max`` is the latest of the six
@@ -207,10 +210,20 @@ converter discards all six layers until they are aligned on one event:
    that cycle, compared modulo 256 relative to layer 0 as signed 8-bit
    differences. Every layer is then inside an event before ``E``.
 3. Each layer goes on discarding up to and including its first end word
-   numbered ``E - 1`` or later (a signed 8-bit compare), and forwards
-   everything from there on. ``STATUS.ALIGNED`` is 0 after a core reset and
-   after each rise of ``ENABLE``, and becomes 1 when the first forwarded word
-   reaches the top.
+   numbered ``E - 1`` or later since alignment started, one received while
+   the numbers were recorded included (a signed 8-bit compare), and forwards
+   everything from there on. An end word received while the numbers were
+   recorded can qualify only when upstream numbering steps backwards. Such a
+   layer forwards at once, and the event that it forwards is flagged as a
+   mismatch.
+   ``STATUS.ALIGNED`` is 0 after a core reset and after each rise of
+   ``ENABLE``, and becomes 1 when the first forwarded word reaches the top.
+   When ``ENABLE`` rises during a stop, a word of the stopping event that
+   reaches the top after the rise also sets it.
+
+After a write that sets ``ENABLE``, end words count for alignment from the
+fourth cycle after the write was accepted. If ``ENABLE`` was set during a
+stop, they count from the sixth cycle after the stop's last end word.
 
 For example, the block is enabled before any layer has ended event 7. Layer
 0 ends event 7 at cycle 100 and sends words of event 8 from cycle 101, and
@@ -229,13 +242,17 @@ Disable
 ~~~~~~~
 
 When ``CTRL.ENABLE`` goes to 0, the converter stops at an event boundary. It
-takes the latest event that any layer has begun to forward, lets every layer
-forward up to and including its end word of that event, and discards every
-word after it. An event that was forwarded in part therefore always completes,
-as long as upstream keeps sending. When ``CTRL.ENABLE`` is set again before
-the converter has stopped, the stop completes first and alignment starts
-after it. The block is idle once the converter has
-stopped, every admitted event has left as a trailer and no clear is running.
+takes the latest event of which any layer has forwarded a word (the end word,
+or a stub with a valid map entry), lets every layer forward up to and
+including its end word of that event, and discards every word after it. An
+event that was forwarded in part therefore always completes, as long as
+upstream keeps sending. A write that clears ``ENABLE`` completes every event
+whose first forwarded word was on the stub ports no later than the cycle in
+which the write was accepted, and no event that begins after it. When
+``CTRL.ENABLE`` is set again before the converter has stopped, the stop
+completes first and alignment starts after it. The block is idle once the
+converter has stopped, every admitted event has left as a trailer and no
+clear is running.
 
 For example, ``ENABLE`` falls while layer 0 is inside event 20 and layer 5
 is still inside event 19. Layer 0 forwards the rest of event 20 and stops
@@ -358,8 +375,16 @@ accepted when address and data are both valid, in one cycle
 (``s_axi_awready`` and ``s_axi_wready`` rise together). When a read and a
 write are both waiting, the write is taken first. The response follows once
 the core side has done the access, which takes a variable number of cycles.
-``s_axi_wstrb`` must be ``4'b1111``; any other value is answered with SLVERR
-and the write has no effect.
+
+The slave takes an access only at an edge where its handshake happens, that
+is, with VALID and READY both high at that edge. An access whose handshake
+never happened has no effect. For example, a master that is reset after the
+slave has raised its readies drops its valids, and nothing is taken.
+
+``s_axi_wstrb`` must be ``4'b1111``. The strobe is checked in the core after
+the address decode, so a write with any other strobe is answered with DECERR
+when its address does not decode and with SLVERR when it does, and has no
+effect.
 
 Responses: OKAY (0), SLVERR (2) for an access that the block refuses, and
 DECERR (3) for an address that nothing decodes. A refused or undecoded access
@@ -440,7 +465,8 @@ Address map
 Every other address, an address whose bits 1:0 are not 0, and a pattern word
 3 or a lane at or above the number of lanes, is answered with DECERR. DECERR
 ranks ahead of SLVERR. A write to a read-only register is answered with
-SLVERR.
+SLVERR. Register bits that the table does not name are ignored on writes and
+read as 0, and the ``THRESHOLD`` check looks at bits 2:0 only.
 
 Pattern words:
 
@@ -482,12 +508,14 @@ Rules for configuration accesses
   after power-up. Reads return the stored pattern, never the staging
   register.
 * The clear command zero-fills every module map and pattern bank, all in
-  parallel, in 256 cycles, and ``CLEAR_BUSY`` is 1 until it has ended. While
-  it runs the block is not idle, so a map or pattern access issued straight
-  after the command is refused, and so is a second clear. A refused write of
-  pattern word 0 or 1 leaves the staging register unchanged, and the clear
-  does not touch it either. Software must issue the clear after power-up,
-  because SRAM contents are random then and survive a reset.
+  parallel, in 256 cycles, and ``CLEAR_BUSY`` is 1 until it has ended. A
+  ``STATUS`` read accepted 266 or more cycles after the ``COMMAND`` write was
+  accepted reads ``CLEAR_BUSY`` as 0. While the clear runs the block is not
+  idle, so a map or pattern access issued straight after the command is
+  refused, and so is a second clear. A refused write of pattern word 0 or 1
+  leaves the staging register unchanged, and the clear does not touch it
+  either. Software must issue the clear after power-up, because SRAM
+  contents are random then and survive a reset.
 * After ``ENABLE`` is cleared the block stays busy until the stop has ended
   and every admitted event has left, so a clear issued while an event is
   still swept or drained is refused.
@@ -514,13 +542,18 @@ Core reset alone (``core_rst_n`` low):
   buffers and admission state are emptied.
 * ``road_valid`` is 0 during the reset and the stub ports are ignored.
 * SRAM contents are kept.
-* A clear in progress stops. The clear zeroes row 0 to row 255 of every map
-  and bank in step, one row a cycle, so the rows below the one it had reached
-  read zero and the others keep their contents. Software must issue the
-  clear again.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0. An AXI
-  access that the slave had accepted and not yet answered is answered with
-  SLVERR. If it was a write, it may or may not have taken effect.
+* A clear in progress stops. The clear zeroes rows 0 to 255 of every map and
+  bank, one row a cycle, the maps one row behind the banks, so the rows below
+  the one it had reached read zero and the others keep their contents. For
+  example, after a core reset in mid-clear, rows from 94 in the maps and from
+  95 in the banks keep their contents. Software must issue the clear again.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall on the
+  first rising edge of ``core_clk`` after ``core_rst_n`` falls, so no ready
+  is high while the core logic is in reset. They stay 0 until the core logic
+  has left reset and has no access outstanding.
+* An AXI access that the slave had accepted before the reset and not yet
+  answered is answered with SLVERR. If it was a write, it may or may not
+  have taken effect.
 
 AXI reset alone (``axi_rst_n`` low):
 

@@ -374,10 +374,17 @@ typical timing view, with a clock-to-output of 218 ps and a setup and hold of
 most a decode between them, and every SRAM output goes to a register with at
 most the column select or the pattern field decode between them. A fill
 write's data and mask, for example, are decoded from the registered row and
-column. With the 10% derate the bitmap read stage keeps 943 − 30 − 240 =
+column.
+
+Because the view is typical only, the partitions' constraints derate the
+SRAMs by 10% at every corner, on their delays (0.90 early, 1.10 late) and on
+their setup and hold checks (1.10, late and early). The checks need a derate
+of their own, because a delay derate leaves the check arcs at their library
+values. Note that a check factor above 1 tightens setup when late and hold
+when early. With this derate the bitmap read stage keeps 943 − 30 − 240 =
 673 ps for the column select, the flag and the register setup. The derated
-hold of 55 ps plus the 8 ps uncertainty exceeds a register's clock-to-output at
-the fast corner, so each SRAM input gets a hold buffer.
+hold of 55 ps plus the 8 ps uncertainty exceeds a register's clock-to-output
+at the fast corner, so each SRAM input gets a hold buffer.
 
 SRAM contents are random after power-up and survive a reset, which is why the
 interface requires the clear command after power-up.
@@ -443,9 +450,9 @@ so the extra hold margin costs few buffers.
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. The clock
 uncertainty is 30 ps for setup and 8 ps for hold in both modes. On-chip
-variation is 5%, early and late, on cells and nets, and 10% on the SRAMs
-because they have only a typical view. Slow-corner figures that involve an
-SRAM are estimates for that reason.
+variation is 5%, early and late, on cells and nets, and the SRAMs get the
+larger derate of `Memories`_ because they have only a typical view.
+Slow-corner figures that involve an SRAM are estimates for that reason.
 
 Each lane has one integrated clock gate behind a wrapper. It is open during
 the lane's sweep, while its pipeline drains, and for a configuration access or
@@ -460,9 +467,20 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` are synchronized in the top, each in its own
 domain, by synchronizers behind a wrapper. They are the only flip-flops with
 an asynchronous reset, because ASAP7 has no scan flip-flop with one, and they
-are kept off the scan chains. The synchronized core reset is registered in the
-top and reaches the partitions as a synchronous reset on their ``core_rst_n``.
-What each reset does at the ports is specified in the interface.
+are kept off the scan chains. Each synchronizer output drives only
+registered copies of the reset on its own clock, one for each consumer, and
+the partitions get theirs as a synchronous reset on their ``core_rst_n``.
+
+Every other register reads a reset from a register of its own clock, or from
+a register of a clock that is timed against its own, because the
+synchronizer output falls asynchronously to both clocks. The AXI slave
+therefore reads the core reset from a ``core_clk`` copy, which is synchronous
+to ``axi_clk``. The AXI ready and valid outputs are gated by the AXI copy,
+the readies also by the core copy, and ``road_valid`` by the road merge's
+copy. These outputs therefore fall on the first rising edge of that reset's
+clock after its pin falls, one edge ahead of the logic behind them, and no
+AXI ready is high while the core logic is in reset. What each reset does at
+the ports is specified in the interface.
 
 The lane's registers behind its clock gate need gated clock edges to reset.
 The gate's enable therefore includes the lane's registered reset, so the gate

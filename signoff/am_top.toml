@@ -16,9 +16,9 @@ odb = "build/am_top/8_vt.odb"
 gds = "build/am_top/8_vt.gds"
 
 # Port budgets beyond the specification's
-# In func the scan ports are timed like registered ports, 40% of the period
-# outside, and the resets carry a zero input delay and a set_max_delay. In
-# shift every port gets the tester's 4 ns, the resets too.
+# In func the scan ports keep 94 ps outside, 10% of the core_clk period, and
+# the resets carry a zero input delay and a set_max_delay. In shift every
+# port gets the tester's 4 ns, the resets too.
 [[timing.port]]
 name = "*_rst_n"
 modes = ["func"]

@@ -25,7 +25,8 @@
       "+test=rows",
       "+test=back_to_back",
       "+test=skew",
-      "+test=bunched"
+      "+test=bunched",
+      "+test=strobe"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,14 +4,14 @@ CI_OUT := $(BUILD)/ci
 CI_THREADS := 4
 CI_LEVELS := am_slice am_converter am_top
 
-.PHONY: ci ci-all ci-lock ci-bench ci-coverage ci-flow ci-early ci-own
+.PHONY: ci ci-all ci-lock ci-bench ci-coverage ci-flow ci-early ci-own ci-reset-data
 
 # The bench, coverage and flow chains are independent, so they run side by
 # side, each on its own threads.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-all
 
-ci-all: ci-lock ci-bench ci-coverage ci-flow ci-early ci-own
+ci-all: ci-lock ci-bench ci-coverage ci-flow ci-early ci-own ci-reset-data
 
 ci-lock:
 	signoff lock
@@ -57,3 +57,16 @@ ci-own: ci-flow
 	! $(PYTHON_EXE) checks/slvt_share.py $(CI_OUT)/faults/3_place.def > $(CI_OUT)/faults/slvt_share.log 2>&1
 	grep -q 'slvt_share: FAIL' $(CI_OUT)/faults/slvt_share.log
 	@echo "ci: 2 own checks passed and 2 damaged copies failed as intended"
+
+# Reset synchronizer outputs on the RTL, then on a copy whose AXI slave reads
+# the core synchronizer directly, where the check must fail
+ci-reset-data:
+	$(PYTHON_EXE) checks/reset_data.py
+	rm -rf $(CI_OUT)/reset_data
+	mkdir -p $(CI_OUT)/reset_data
+	cp -r rtl $(CI_OUT)/reset_data/rtl
+	sed -i 's/assign core_up = core_reset_n;/assign core_up = core_rst_sync_n;/' $(CI_OUT)/reset_data/rtl/am_top.sv
+	grep -q 'assign core_up = core_rst_sync_n;' $(CI_OUT)/reset_data/rtl/am_top.sv
+	! $(PYTHON_EXE) checks/reset_data.py $(CI_OUT)/reset_data/rtl > $(CI_OUT)/reset_data/reset_data.log 2>&1
+	grep -q 'u_core_reset_sync.rst_sync_n -> .* of the other clock (axi_clk)' $(CI_OUT)/reset_data/reset_data.log
+	@echo "ci: reset_data passed on the RTL and failed on the damaged copy as intended"

@@ -2727,6 +2727,51 @@ module am_top_tb;
     end
   endtask
 
+  // Strobes other than 4'b1111: an undecoded address still answers DECERR, and a decoded one answers
+  // SLVERR and keeps its contents
+  task automatic test_strobe();
+    bit [19:0] undecoded [$] = '{20'h0001C, map_address(LAYERS, 0), 20'h80000, 20'h00002,
+                                 pattern_address(0, 0, 0, 3), pattern_address(1, MAX_LANES - 1, 3, 0)};
+    bit [3:0] partial [$] = '{4'b0111, 4'b1110, 4'b0000};
+    placed_pattern_t probe;
+    pattern_t other;
+    watchdog_cycles = 20000;
+    start_run();
+
+    foreach (undecoded[i]) begin
+      write_register(undecoded[i], 32'h1, 4'b0111);
+      write_register(undecoded[i], 32'h1, 4'b1111);
+    end
+
+    // Known contents first
+    load_map(3, 10, 32'h8000_0A5C);
+    probe.slice = 2;
+    probe.lane = 1;
+    probe.address = 200;
+    probe.pattern = random_pattern(0, IDS - 1, 30);
+    load_pattern(probe);
+    other = random_pattern(0, IDS - 1, 30);
+
+    foreach (partial[i]) begin
+      write_register(THRESHOLD, 32'd3, partial[i]);
+      write_register(map_address(3, 10), 32'h8000_1234, partial[i]);
+      write_register(pattern_address(2, 1, 200, 2), pattern_word(other, 2), partial[i]);
+      write_register(CTRL, 32'h1, partial[i]);
+    end
+    read_check(THRESHOLD);
+    read_check(map_address(3, 10));
+    for (int w = 0; w < 3; w++)
+      read_check(pattern_address(2, 1, 200, w));
+    status_check(0, 1, "after writes with partial strobes");
+
+    // Refused words 0 and 1 leave the staging register as the probe's load left it
+    write_register(pattern_address(2, 1, 201, 0), pattern_word(other, 0), 4'b0111);
+    write_register(pattern_address(2, 1, 201, 1), pattern_word(other, 1), 4'b1110);
+    write_register(pattern_address(2, 1, 201, 2), pattern_word(other, 2));
+    for (int w = 0; w < 3; w++)
+      read_check(pattern_address(2, 1, 201, w));
+  endtask
+
   `include "am_top_tb_checks.svh"
 
   // Run selection
@@ -2750,6 +2795,7 @@ module am_top_tb;
       "back_to_back": test_back_to_back();
       "skew": test_skew();
       "bunched": test_bunched();
+      "strobe": test_strobe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_directed_checks();

@@ -298,6 +298,43 @@
       read_check(address[i]);
   endtask
 
+  // AXI reset between the readies and the handshake
+  //
+  // The slave sees both write valids at one edge and raises its readies after it. The reset pin falls
+  // before the next edge and the master drops its valids with it, so no handshake takes place and the
+  // map entry keeps its value. The pins change 200 ps after a falling edge of core_clk, clear of the
+  // edge on which the monitors judge the readies.
+  task automatic check_axi_reset_handshake();
+    localparam bit [31:0] KEPT = 32'h8000_0A5C;
+    localparam bit [31:0] DROPPED = 32'h8000_1234;
+    bit [19:0] address = map_address(3, 10);
+    int waited = 0;
+    watchdog_cycles = cycle + 4000;
+    load_map(3, 10, KEPT);
+
+    @(negedge core_clk);
+    s_axi_awaddr = address;
+    s_axi_wdata = DROPPED;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(s_axi_awready && s_axi_wready) && waited < 2 * AXI_TIMEOUT);
+    checks++;
+    if (!(s_axi_awready && s_axi_wready))
+      fail($sformatf("write %05h never saw its readies", address));
+
+    #(200ps);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_reset_pulse(3);
+    s_axi_bready = 1'b0;
+    read_check(address);
+  endtask
+
   // Checks by run
   task automatic run_directed_checks();
     case (test_name)
@@ -307,6 +344,7 @@
         check_held_release();
       end
       "clear": check_reset_during_clear();
+      "axi_reset": check_axi_reset_handshake();
       "corners": check_late_layer();
       default: ;
     endcase

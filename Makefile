@@ -51,7 +51,7 @@ narrow_pins = $(if $(and $(filter am_top,$(1)),$(filter narrow,$(VARIANT))),flow
 input_place = $(call level_dir,$(1))/2_floorplan.odb
 input_cts = $(call level_dir,$(1))/3_place.odb flow/$(1)/clock.tcl
 input_route = $(call level_dir,$(1))/4_cts.odb flow/$(1)/clock.tcl
-input_eco = $(call level_dir,$(1))/5_route.odb flow/$(1)/clock.tcl flow/stage/extract.tcl
+input_eco = $(call level_dir,$(1))/5_route.odb flow/$(1)/clock.tcl flow/stage/extract.tcl flow/stage/port_registers.tcl
 input_finish = $(call level_dir,$(1))/5_eco.odb
 
 FLOW_TCL := $(sort $(wildcard flow/lib/*.tcl)) flow/scan.tcl
@@ -123,7 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
 # Sign-off ECO of the top on its final database, and its GDS
 db_fix := 7_fix
-input_fix = $(call level_dir,$(1))/6_final.odb flow/stage/extract.tcl flow/$(1)/clock.tcl
+input_fix = $(call level_dir,$(1))/6_final.odb flow/stage/extract.tcl flow/$(1)/clock.tcl flow/stage/port_registers.tcl
 $(eval $(call stage_rule,am_top,fix))
 
 $(call level_dir,am_top)/7_fix.gds: $(call level_dir,am_top)/7_fix.odb $(call block_gds,am_top) flow/tools/gds.py

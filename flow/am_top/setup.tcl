@@ -47,9 +47,11 @@ set max_clock_layer M7
 set routing_adjustment 0.25
 set route_iterations 20
 
-# One ECO round: the sign-off ECO (flow/stage/fix.tcl) repairs on the
+# One ECO round, and no port register step in it: the sign-off ECO
+# (flow/stage/fix.tcl) raises late port registers and repairs on the
 # extracted final database after it.
 set eco_rounds 1
+set eco_port_registers 0
 
 # An ECO route that stops with DRT-1231 goes straight to the full route from
 # the guides (flow/lib/eco_route.tcl gives the runs behind it).

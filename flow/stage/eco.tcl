@@ -113,6 +113,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     puts "5_eco: [llength $leaf_nets] clock leaf buffers made stronger"
+
+    # Late port registers
+    # A scan chain's last register drives scan_out, so where the chain ends on
+    # a late leaf its clock can stand beyond the port skew limit: in R33 three
+    # such registers of one slice lane came 38 to 58 ps after the clock's mean
+    # at SS, against 47.2 ps. Each port register more than 30 ps late is hung
+    # one buffer higher before the repair, and the wires of both clock nets
+    # are routed again. The top does this in its sign-off ECO instead.
+    if {![info exists eco_port_registers] || $eco_port_registers} {
+      set clock_nets {}
+      foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          dict set clock_nets [$inst getName] [$clock_pin getNet]
+        }
+      }
+      source flow/stage/port_registers.tcl
+      set raised [raise_late_port_registers]
+      dict for {name net} $clock_nets {
+        set now [[[$block findInst $name] findITerm CLK] getNet]
+        if {$now ne $net} {
+          foreach changed [list $net $now] {
+            set wire [$changed getWire]
+            if {$wire ne "NULL"} {
+              odb::dbWire_destroy $wire
+            }
+          }
+        }
+      }
+      puts "5_eco: $raised port registers moved one buffer higher"
+    }
   }
 
   # Repair

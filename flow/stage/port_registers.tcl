@@ -1,0 +1,96 @@
+# Late port registers one buffer higher, on the parasitics at hand
+# A port register more than 30 ps after its clock's mean is hung on the net
+# above its leaf buffer, which arrives one buffer delay earlier, where that is
+# nearer the mean and the net above is short. Returns the number moved.
+
+proc pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      return [list $clock [dict get $corners slow]]
+    }
+  }
+  return {}
+}
+proc raise_late_port_registers {} {
+  global clock_leaf_max_span
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set control_ports [get_ports -quiet {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_mode}]
+  set data_inputs [lmap port [all_inputs] {expr {[lsearch -exact $control_ports $port] < 0 ? $port : [continue]}}]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" \
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] [pin_arrival [get_pins [$inst getName]/CLK]]
+    }
+  }
+  set means {}
+  dict for {name found} $port_registers {
+    if {$found ne ""} {
+      dict lappend means [lindex $found 0] [lindex $found 1]
+    }
+  }
+  set means [dict map {clock times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set raised 0
+  dict for {name found} $port_registers {
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found clock time
+    set mean [dict get $means $clock]
+    if {$time - $mean <= 30e-12} {
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
+    set above [[$leaf_buffer findITerm A] getNet]
+    set above_found [pin_arrival [get_pins [$leaf_buffer getName]/A]]
+    if {$above_found eq "" || abs([lindex $above_found 1] - $mean) >= $time - $mean} {
+      continue
+    }
+    # Only onto a short net above the leaf
+    # The net above is rerouted once a register joins it. In R24 one register
+    # went onto the net that feeds eleven of the south band's leaves, 132 um
+    # long: rerouted, it rose from 4.0 to 6.2 kOhm of wire, the farthest
+    # leaf's input slew reached 280 ps at FF and another register on that net
+    # 337 ps at SS (limit 320), and hold fell from +15.7 to -2.4 ps at FF. A
+    # register stays on its leaf unless the pins of the net above span at
+    # most clock_leaf_max_span (60 um); it stood 33.5 ps after the mean there,
+    # against the port skew limit of 47.2 ps.
+    set xs {}
+    set ys {}
+    foreach iterm [$above getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set above_span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$above_span > $clock_leaf_max_span} {
+      puts [format "Port register %s: %.1f ps after the mean, left on %s, since %s spans %.1f um" $name \
+        [expr {($time - $mean) * 1e12}] [$leaf getName] [$above getName] $above_span]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $above
+    incr raised
+    puts [format "Port register %s: %.1f ps after the mean, moved from %s to %s (%.1f ps)" $name \
+      [expr {($time - $mean) * 1e12}] [$leaf getName] [$above getName] [expr {([lindex $above_found 1] - $mean) * 1e12}]]
+  }
+  return $raised
+}

@@ -114,13 +114,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts "5_eco: [llength $leaf_nets] clock leaf buffers made stronger"
 
-    # Late port registers
+    # Port registers far from their clock's mean
     # A scan chain's last register drives scan_out, so where the chain ends on
-    # a late leaf its clock can stand beyond the port skew limit: in R33 three
-    # such registers of one slice lane came 38 to 58 ps after the clock's mean
-    # at SS, against 47.2 ps. Each port register more than 30 ps late is hung
-    # one buffer higher before the repair, and the wires of both clock nets
-    # are routed again. The top does this in its sign-off ECO instead.
+    # a late leaf its clock can stand beyond the port skew limit: in R33 four
+    # such registers of slice lane 2 came 52 to 61 ps after the clock's mean
+    # at SS, against 47.2 ps, while a leaf of the same clock gate 8 to 27 um
+    # away arrived 30 to 38 ps after it. The net above their leaves spans
+    # 146 um, too long to take a register (flow/stage/fix.tcl). Each port
+    # register more than 30 ps from the mean moves to such a leaf before the
+    # repair, and the wires of both clock nets are routed again. The top does
+    # its own in its sign-off ECO.
     if {![info exists eco_port_registers] || $eco_port_registers} {
       set clock_nets {}
       foreach inst [$block getInsts] {
@@ -130,7 +133,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
       }
       source flow/stage/port_registers.tcl
-      set raised [raise_late_port_registers]
+      set moved [move_late_port_registers]
       dict for {name net} $clock_nets {
         set now [[[$block findInst $name] findITerm CLK] getNet]
         if {$now ne $net} {
@@ -142,7 +145,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
           }
         }
       }
-      puts "5_eco: $raised port registers moved one buffer higher"
+      puts "5_eco: $moved port registers moved to another leaf of their tree"
     }
   }
 

@@ -94,3 +94,129 @@ proc raise_late_port_registers {} {
   }
   return $raised
 }
+
+# Late port registers onto an earlier leaf of their own tree
+# A register may move only to a leaf whose buffers lead back to the same
+# clock gate or port as its own leaf, so that gating stays as it was. Among
+# the leaves within 30 um, it takes the one whose registers arrive nearest
+# the mean, where that is nearer than its own. Returns the number moved.
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc move_late_port_registers {} {
+  set block [ord::get_db_block]
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  sta::worst_slack_cmd max
+  set control_ports [get_ports -quiet {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_mode}]
+  set data_inputs [lmap port [all_inputs] {expr {[lsearch -exact $control_ports $port] < 0 ? $port : [continue]}}]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" \
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] [pin_arrival [get_pins [$inst getName]/CLK]]
+    }
+  }
+  set means {}
+  dict for {name found} $port_registers {
+    if {$found ne ""} {
+      dict lappend means [lindex $found 0] [lindex $found 1]
+    }
+  }
+  set means [dict map {clock times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+
+  # Leaves with their root and the arrival at one of their registers
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
+          && ![string match BUF* [[[$iterm getInst] getMaster] getName]] \
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set sink [$iterm getInst]
+        break
+      }
+    }
+    if {$sink eq ""} {
+      continue
+    }
+    set found [pin_arrival [get_pins [$sink getName]/CLK]]
+    if {$found ne ""} {
+      dict set leaves [$net getName] [list $net [clock_root $net] {*}$found]
+    }
+  }
+
+  set moved 0
+  dict for {name found} $port_registers {
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found clock time
+    set mean [dict get $means $clock]
+    if {abs($time - $mean) <= 30e-12} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set root [clock_root $leaf]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error [expr {abs($time - $mean)}]
+    dict for {leaf_name candidate} $leaves {
+      lassign $candidate net net_root net_clock net_time
+      if {$net eq $leaf || $net_root ne $root || $net_clock ne $clock} {
+        continue
+      }
+      set error [expr {abs($net_time - $mean)}]
+      if {$error >= $best_error} {
+        continue
+      }
+      set near 0
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] sx sy
+        if {abs($sx - $x) + abs($sy - $y) < $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port register %s: %.1f ps from the mean, no nearer leaf of its tree" $name \
+        [expr {($time - $mean) * 1e12}]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "Port register %s: %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
+      [expr {($time - $mean) * 1e12}] [$leaf getName] [$best getName] [expr {$best_error * 1e12}]]
+  }
+  return $moved
+}

@@ -69,11 +69,12 @@ module am_axi_slave (
   // request taken before the reset has been completed.
   assign can_accept = core_up && !core_busy;
 
-  // The readies are high in the two accept states, and only while the core
-  // is out of reset, so a handshake is taken there if the valids are still
-  // high. A master that was reset meanwhile has dropped them.
-  assign write_taken = state == WRITE_ACCEPT && core_up && s_axi_awvalid && s_axi_wvalid;
-  assign read_taken = state == READ_ACCEPT && core_up && s_axi_arvalid;
+  // The readies are high in the two accept states, so a handshake is taken
+  // there if the valids are still high. A master that was reset meanwhile
+  // has dropped them. An access taken after the core has entered reset is
+  // answered from WAIT_CORE with SLVERR.
+  assign write_taken = state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken = state == READ_ACCEPT && s_axi_arvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -174,12 +175,13 @@ module am_axi_slave (
   end
 
   // Handshake outputs
-  // The reset registers gate them, so that they fall on the first edge of
-  // either reset, one edge ahead of the state, and no ready is high while
-  // the core logic is in reset.
-  assign s_axi_awready = write_ready && core_up && rst_n;
-  assign s_axi_wready = write_ready && core_up && rst_n;
-  assign s_axi_arready = read_ready && core_up && rst_n;
+  // The AXI reset register gates them, so that they fall on the first edge
+  // of an AXI reset, one edge ahead of the state. The core reset is not
+  // gated in here, because a core_clk register launches a cycle before the
+  // axi_clk edge and would leave the outputs no time for their 940 ps.
+  assign s_axi_awready = write_ready && rst_n;
+  assign s_axi_wready = write_ready && rst_n;
+  assign s_axi_arready = read_ready && rst_n;
   assign s_axi_bvalid = write_valid && rst_n;
   assign s_axi_bresp = response;
   assign s_axi_rvalid = read_valid && rst_n;

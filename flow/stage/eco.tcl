@@ -162,8 +162,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[info procs eco_repair_level] ne ""} {
     eco_repair_level
   } elseif {![info exists eco_repair] || $eco_repair} {
+    # From the second round on, buffers stay: in R33 the narrowed slice's
+    # second round crashed in repair_timing's buffer removal (a segmentation
+    # fault in Resizer::stitchTrees).
     repair_design
-    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    if {$round > 1} {
+      repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
+    } else {
+      repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   set_placement_padding -global -left $legal_padding -right $legal_padding

@@ -547,13 +547,14 @@ Core reset alone (``core_rst_n`` low):
   the one it had reached read zero and the others keep their contents. For
   example, after a core reset in mid-clear, rows from 94 in the maps and from
   95 in the banks keep their contents. Software must issue the clear again.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall on the
-  first rising edge of ``core_clk`` after ``core_rst_n`` falls, so no ready
-  is high while the core logic is in reset. They stay 0 until the core logic
-  has left reset and has no access outstanding.
-* An AXI access that the slave had accepted before the reset and not yet
-  answered is answered with SLVERR. If it was a write, it may or may not
-  have taken effect.
+* The slave raises no ready once it has seen the reset, so
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the
+  second rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core
+  logic has left reset and has no access outstanding.
+* An AXI access that the slave had accepted and not yet answered is answered
+  with SLVERR. If it was a write, it may or may not have taken effect. An
+  access taken after the core logic had entered reset, at the latest on that
+  second edge, never reaches the core and has no effect.
 
 AXI reset alone (``axi_rst_n`` low):
 
@@ -565,7 +566,10 @@ AXI reset alone (``axi_rst_n`` low):
   the reset, and afterwards until the core side has no access outstanding.
   ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 during the reset.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, with one
+exception: readies that the slave raised just before a core reset can still
+take an access on the next ``axi_clk`` edge, as described under Core reset
+alone.
 
 Partition ports
 ---------------

@@ -476,11 +476,15 @@ a register of a clock that is timed against its own, because the
 synchronizer output falls asynchronously to both clocks. The AXI slave
 therefore reads the core reset from a ``core_clk`` copy, which is synchronous
 to ``axi_clk``. The AXI ready and valid outputs are gated by the AXI copy,
-the readies also by the core copy, and ``road_valid`` by the road merge's
-copy. These outputs therefore fall on the first rising edge of that reset's
-clock after its pin falls, one edge ahead of the logic behind them, and no
-AXI ready is high while the core logic is in reset. What each reset does at
-the ports is specified in the interface.
+and ``road_valid`` by the road merge's copy. These outputs therefore fall on
+the first rising edge of that reset's clock after its pin falls, one edge
+ahead of the logic behind them. The core copy does not gate the AXI readies,
+because it launches on the ``core_clk`` edge one cycle before the
+``axi_clk`` edge that captures them, which leaves no time for the 940 ps
+outside. The slave stops raising them once it sees that copy low, so readies
+raised just before a core reset can still take one access, which is answered
+with SLVERR without reaching the core. What each reset does at the ports is
+specified in the interface.
 
 The lane's registers behind its clock gate need gated clock edges to reset.
 The gate's enable therefore includes the lane's registered reset, so the gate

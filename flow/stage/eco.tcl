@@ -120,10 +120,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # such registers of slice lane 2 came 52 to 61 ps after the clock's mean
     # at SS, against 47.2 ps, while a leaf of the same clock gate 8 to 27 um
     # away arrived 30 to 38 ps after it. The net above their leaves spans
-    # 146 um, too long to take a register (flow/stage/fix.tcl). Each port
-    # register more than 30 ps from the mean moves to such a leaf before the
-    # repair, and the wires of both clock nets are routed again. The top does
-    # its own in its sign-off ECO.
+    # 146 um, too long to take a register (flow/stage/fix.tcl). Such port
+    # registers move to a nearer leaf before the repair, and the wires of
+    # both clock nets are routed again. The top does its own in its sign-off
+    # ECO.
     if {![info exists eco_port_registers] || $eco_port_registers} {
       set clock_nets {}
       foreach inst [$block getInsts] {

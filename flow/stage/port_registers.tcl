@@ -97,9 +97,12 @@ proc raise_late_port_registers {} {
 
 # Late port registers onto an earlier leaf of their own tree
 # A register may move only to a leaf whose buffers lead back to the same
-# clock gate or port as its own leaf, so that gating stays as it was. Among
-# the leaves within 30 um, it takes the one whose registers arrive nearest
-# the mean, where that is nearer than its own. Returns the number moved.
+# clock gate or port as its own leaf, so that gating stays as it was. A
+# register more than 40 ps from its clock's mean takes, among the leaves
+# within 30 um, the one that arrives nearest the mean, where that is at least
+# 5 ps nearer than its own. Each leaf takes at most three, worst first,
+# because every register added slows the leaf: in R33 six on one leaf of the
+# slice moved it from 33.7 to 48.9 ps after the mean. Returns the number moved.
 proc clock_root {net} {
   while 1 {
     set driver ""
@@ -168,26 +171,36 @@ proc move_late_port_registers {} {
     }
   }
 
-  set moved 0
+  set late {}
   dict for {name found} $port_registers {
     if {$found eq ""} {
       continue
     }
     lassign $found clock time
     set mean [dict get $means $clock]
-    if {abs($time - $mean) <= 30e-12} {
-      continue
+    if {abs($time - $mean) > 40e-12} {
+      lappend late [list $name $clock $time [expr {abs($time - $mean)}]]
     }
+  }
+
+  set moved 0
+  set taken {}
+  foreach item [lsort -real -decreasing -index 3 $late] {
+    lassign $item name clock time
+    set mean [dict get $means $clock]
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
     set root [clock_root $leaf]
     lassign [$inst getLocation] x y
     set best ""
-    set best_error [expr {abs($time - $mean)}]
+    set best_error [expr {abs($time - $mean) - 5e-12}]
     dict for {leaf_name candidate} $leaves {
       lassign $candidate net net_root net_clock net_time
       if {$net eq $leaf || $net_root ne $root || $net_clock ne $clock} {
+        continue
+      }
+      if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= 3} {
         continue
       }
       set error [expr {abs($net_time - $mean)}]
@@ -214,6 +227,7 @@ proc move_late_port_registers {} {
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    dict incr taken [$best getName]
     incr moved
     puts [format "Port register %s: %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
       [expr {($time - $mean) * 1e12}] [$leaf getName] [$best getName] [expr {$best_error * 1e12}]]

@@ -671,6 +671,39 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router
      - 87.0% with the partitions
+   * - R33
+     - ``e3caea0``
+     - ``am_converter``, ``am_slice``
+     - ``make signoff`` after the AXI and reset mend and the SRAM check
+       derate, base outline, partitions' ECO moving port registers:
+       SIGNOFF PASS (28 and 29 passed)
+     - +11.1, +7.6 (func SS)
+     - 0.0
+     - +16.0, +16.8 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.2%, 52.1%
+   * - R33
+     - ``e3caea0``
+     - ``am_top``
+     - ``8_vt``, SIGNOFF PASS (29 passed); flat timing hold at FF -3.4 ps (own check, failed)
+     - +22.4 (func SS)
+     - 0.0
+     - +2.8 (FF); flat -3.4
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0% with the partitions
+   * - R33
+     - ``74ff759``
+     - ``am_slice`` narrowed
+     - ECO stage: -29.2 ps before, -8.5 ps after two rounds, RSZ-0074 in
+       the third; no database
+     - -8.5 (``5_eco_round2``)
+     -
+     - +19.2 (``5_eco_round2``)
+     -
+     - 0 router after round 2
+     -
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -692,4 +725,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r29-constant-port-buffers.rst``,
 ``r30-make-signoff-view-limits.rst``,
 ``r31-constant-output-buffers.rst``,
-``r32-make-signoff-slower-machine.rst``.
+``r32-make-signoff-slower-machine.rst``,
+``r33-axi-reset-mend-and-sram-check-derate.rst``.

@@ -1,33 +1,33 @@
 name,figure,value
 am_converter,bench_event_interval_cycles,636
 am_converter,bench_latency_cycles,532
-am_converter,cell_area_um2,2173.03
+am_converter,cell_area_um2,2175.95
 am_converter,core_area_um2,7725.3
 am_converter,die_area_um2,8042.21
 am_converter,excepted_endpoints,0
 am_converter,exceptions,2
-am_converter,hold_slack_ns,0.01239
+am_converter,hold_slack_ns,0.015961
 am_converter,period_ns,0.943
-am_converter,power_mw,11.3586
-am_converter,setup_slack_ns,0.007183
+am_converter,power_mw,11.362
+am_converter,setup_slack_ns,0.01111
 am_converter,synth_cells,12117
 am_converter,timed_endpoints,10786
-am_converter,wire_length_um,100639
+am_converter,wire_length_um,100820
 am_slice,bench_event_interval_cycles,636
 am_slice,bench_latency_cycles,532
-am_slice,cell_area_um2,3754.07
+am_slice,cell_area_um2,3803.63
 am_slice,core_area_um2,42205.1
 am_slice,die_area_um2,42663.6
 am_slice,excepted_endpoints,16
 am_slice,exceptions,6
-am_slice,hold_slack_ns,0.013521
+am_slice,hold_slack_ns,0.016771
 am_slice,max_delays_ns,0.943
 am_slice,period_ns,0.943
-am_slice,power_mw,66.499
-am_slice,setup_slack_ns,0.012225
+am_slice,power_mw,66.5032
+am_slice,setup_slack_ns,0.007597
 am_slice,synth_cells,25978
 am_slice,timed_endpoints,21660
-am_slice,wire_length_um,306786
+am_slice,wire_length_um,307532
 am_slice-narrow,bench_event_interval_cycles,636
 am_slice-narrow,bench_latency_cycles,532
 am_slice-narrow,cell_area_um2,3806.47
@@ -45,19 +45,19 @@ am_slice-narrow,timed_endpoints,21660
 am_slice-narrow,wire_length_um,320298
 am_top,bench_event_interval_cycles,636
 am_top,bench_latency_cycles,532
-am_top,cell_area_um2,1215.86
+am_top,cell_area_um2,1248.34
 am_top,core_area_um2,207074
 am_top,die_area_um2,208362
-am_top,excepted_endpoints,128
+am_top,excepted_endpoints,34
 am_top,exceptions,6
-am_top,hold_slack_ns,0.01529
+am_top,hold_slack_ns,0.002816
 am_top,max_delays_ns,10.943
 am_top,period_ns,0.943
-am_top,power_mw,280.708
-am_top,setup_slack_ns,0.008693
-am_top,synth_cells,4916
-am_top,timed_endpoints,6694
-am_top,wire_length_um,231504
+am_top,power_mw,280.744
+am_top,setup_slack_ns,0.022353
+am_top,synth_cells,4982
+am_top,timed_endpoints,6698
+am_top,wire_length_um,232611
 am_top-narrow,bench_event_interval_cycles,636
 am_top-narrow,bench_latency_cycles,532
 am_top-narrow,cell_area_um2,1233.5

@@ -14,6 +14,14 @@ set hold_margin 20
 # ECO left a scan hop at +10.2 ps against 10, and the same hop read -6.6 ps
 # at FF on the rerouted database, since the ECO does not time that database.
 set eco_hold_margin 20
+# Setup keeps 20 ps in the narrowed outline. Its ECO repair sizes a changed
+# net on estimated wires, which drop the detour that the extracted wire had:
+# in R33 the narrowed slice's first round took write_first_q[4] of lane 2
+# from -29.2 to -8.5 ps, and its second round resized a buffer on that path
+# (BUFx2 to BUFx3, 27.8 ps of wire after it) for no gain on the rerouted
+# database, since the repair had counted the path met at 5 ps. The base
+# outline, at 52%, passed sign-off with 5 ps (+7.6 ps at SS, R33).
+set eco_setup_margin [expr {$variant eq "narrow" ? 20 : 5}]
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # Leaves spread by legalization

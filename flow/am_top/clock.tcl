@@ -986,6 +986,12 @@ proc route_prepare_level {} {
 # again in the sign-off ECO, where it changes nothing once they are balanced.
 set eco_setup_margin 20
 set eco_hold_margin 15
+# The sign-off ECO keeps 25 ps of hold. In R33 it moved u_admit.stage_id[1]
+# to a leaf 11.5 ps later by the estimate and repaired hold with 15 ps on
+# that leaf's net as it was before the move; once routed, the path held
+# +2.8 ps at FF through the converter's view, and flat timing, which reached
+# the converter's output 6.2 ps earlier than the view did, read -3.4 ps.
+set fix_hold_margin 25
 set eco_held_drivers {}
 proc eco_repair_level {} {
   global eco_held_drivers eco_setup_margin eco_hold_margin

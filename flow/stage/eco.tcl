@@ -165,7 +165,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # From the second round on, buffers stay: in R33 the narrowed slice's
     # second round crashed in repair_timing's buffer removal (a segmentation
     # fault in Resizer::stitchTrees).
-    repair_design
+    # A later round repairs design rules only where its parasitics show a
+    # slew, capacitance or fanout violation: in R33 the narrowed slice's
+    # third round stopped at the start of repair_design with RSZ-0074 (no
+    # tree from the global routes of a net that the second round had routed
+    # again), with no violation to repair.
+    if {$round == 1} {
+      repair_design
+    } else {
+      set design_violations [expr {[sta::max_slew_violation_count] \
+        + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+      puts "5_eco: round $round: $design_violations slew, capacitance and fanout violations"
+      if {$design_violations > 0} {
+        repair_design
+      }
+    }
     if {$round > 1} {
       repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
     } else {

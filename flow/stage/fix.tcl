@@ -77,6 +77,13 @@ dict for {name net} $clock_nets {
 # The ECO stage's repair sized its new buffers' nets without wires
 # (EST-0027), and two paths from the register block into slice 3 lost
 # 37 ps once they were routed (R21). Here every net has its extracted wire.
+# Hold keeps fix_hold_margin here where a level sets one. The registers
+# moved above hang on clock nets whose new wires the repair does not see,
+# and hold into a partition's pins reads worse in flat timing than through
+# the partition's view.
+if {[info exists fix_hold_margin]} {
+  set eco_hold_margin $fix_hold_margin
+}
 eco_repair_level
 set_placement_padding -global -left $legal_padding -right $legal_padding
 detailed_placement

@@ -45,8 +45,82 @@ if {![info exists eco_rounds]} {
 if {![info exists eco_recheck_margin]} {
   set eco_recheck_margin 3
 }
+
+# In-place swap to LVT
+# A repair sizes each net that it changes on estimated wires, which leave
+# out the detour of the extracted wire. The narrowed slice's first round
+# took write_first_q[4] of lane 2 from +11.1 to -8.5 ps, and its second
+# round resized two gates on that path and counted it at +11.8 ps; in R33
+# the path read -8.5 ps again once routed. An LVT cell has the footprint and
+# pins of its RVT twin, so a swap keeps every wire, and the timing on the
+# round's extracted parasitics stays exact. The RVT cells of the paths
+# within eco_swap_margin of setup are swapped, as the top's last stage does
+# (flow/stage/vt.tcl).
+if {![info exists eco_swap_margin]} {
+  set eco_swap_margin 5
+}
+# Registers and clock gates keep their cells: a swap there would move clock
+# arrivals, which the path's own slack does not judge.
+proc eco_on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc eco_swap_to_lvt {margin} {
+  set swapped {}
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 50 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set count 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [eco_on_clock $inst]} {
+          continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_R $name] || [dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster [string replace $name end end L]]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        dict set swapped [$inst getName] $name
+        incr count
+      }
+    }
+    puts "5_eco: swap pass $pass, [llength $paths] paths within $margin ps of setup, $count cells swapped to LVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  dict for {name master} $swapped {
+    puts "5_eco: $name $master to LVT"
+  }
+  return [dict size $swapped]
+}
+
+# From the second round on, a round starts with the check of the round
+# before on its own extracted parasitics. A round that falls short of
+# setup there, with hold held, first gets the swap, and the repair runs
+# only if the swap does not reach the margin. One check more follows the
+# last round where a level has more than one, and it can swap but does not
+# repair. (The top's one round is followed by its sign-off ECO.)
 set block [ord::get_db_block]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set eco_checks [expr {$eco_rounds > 1 ? $eco_rounds + 1 : $eco_rounds}]
+for {set round 1} {$round <= $eco_checks} {incr round} {
   if {$round > 1} {
     set checked $build_dir/5_eco.round[expr {$round - 1}]
     write_db $checked.odb
@@ -61,6 +135,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     file delete $checked.odb
     if {$setup_wns >= $eco_recheck_margin * 1e-12 && $hold_wns >= $eco_recheck_margin * 1e-12} {
       puts "5_eco: round [expr {$round - 1}] holds $eco_recheck_margin ps of setup and hold on its own parasitics"
+      break
+    }
+    if {$setup_wns < $eco_recheck_margin * 1e-12 && $hold_wns >= $eco_recheck_margin * 1e-12} {
+      set swaps [eco_swap_to_lvt $eco_swap_margin]
+      report_stage_timing 5_eco_round[expr {$round - 1}]_swap
+      set setup_wns [sta::worst_slack_cmd max]
+      set hold_wns [sta::worst_slack_cmd min]
+      if {$setup_wns >= $eco_recheck_margin * 1e-12 && $hold_wns >= $eco_recheck_margin * 1e-12} {
+        puts "5_eco: round [expr {$round - 1}] holds $eco_recheck_margin ps of setup and hold after $swaps cells swapped to LVT"
+        break
+      }
+    }
+    if {$round > $eco_rounds} {
+      puts "5_eco: the last round ends [sta::format_time $setup_wns 1] ps of setup and [sta::format_time $hold_wns 1] ps of hold on its own parasitics"
       break
     }
     puts "5_eco: round $round repairs on round [expr {$round - 1}]'s parasitics"

@@ -704,6 +704,29 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      -
      - 0 router after round 2
      -
+   * - R34
+     - ``00a8b0b``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - ``make signoff`` of both outlines, all 33 steps passed; narrowed
+       slice's ECO swapped 17 cells to LVT after its first round:
+       SIGNOFF PASS (28, 29 and 29 passed)
+     - +11.1, +7.6, +13.1 (func SS)
+     - 0.0
+     - +16.0, +16.8, +15.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.2%, 52.1%, 56.2%
+   * - R34
+     - ``00a8b0b``
+     - ``am_top``, ``am_top`` narrowed
+     - ``8_vt``, sign-off ECO holding 25 ps: SIGNOFF PASS (29 and 31
+       passed); flat timing PASS in both outlines
+     - +14.4, +19.1 (func SS)
+     - 0.0
+     - +16.8, +20.4 (FF); flat +9.1, +15.6
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0%, 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -726,4 +749,4 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r30-make-signoff-view-limits.rst``,
 ``r31-constant-output-buffers.rst``,
 ``r32-make-signoff-slower-machine.rst``,
-``r33-axi-reset-mend-and-sram-check-derate.rst``.
+``r33-axi-reset-mend-and-sram-check-derate.rst``, ``r34-both-outlines-signed-off.rst``.

@@ -65,7 +65,7 @@ ci-reset-data:
 	rm -rf $(CI_OUT)/reset_data
 	mkdir -p $(CI_OUT)/reset_data
 	cp -r rtl $(CI_OUT)/reset_data/rtl
-	sed -i 's/assign core_up = core_reset_n;/assign core_up = core_rst_sync_n;/' $(CI_OUT)/reset_data/rtl/am_top.sv
+	sed -i 's/assign core_up = slave_reset_n && slave_late_reset_n;/assign core_up = core_rst_sync_n;/' $(CI_OUT)/reset_data/rtl/am_top.sv
 	grep -q 'assign core_up = core_rst_sync_n;' $(CI_OUT)/reset_data/rtl/am_top.sv
 	! $(PYTHON_EXE) checks/reset_data.py $(CI_OUT)/reset_data/rtl > $(CI_OUT)/reset_data/reset_data.log 2>&1
 	grep -q 'u_core_reset_sync.rst_sync_n -> .* of the other clock (axi_clk)' $(CI_OUT)/reset_data/reset_data.log

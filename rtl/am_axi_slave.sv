@@ -65,14 +65,17 @@ module am_axi_slave (
   logic        read_taken;
 
   // An access is taken only when the core is out of reset and has finished
-  // the previous one. After an AXI reset this keeps the readies low until a
+  // the previous one. core_up falls on the first core_clk edge of a core
+  // reset, two core_clk edges before the core logic's reset copies, and
+  // rises with them. After an AXI reset this keeps the readies low until a
   // request taken before the reset has been completed.
   assign can_accept = core_up && !core_busy;
 
   // The readies are high in the two accept states, so a handshake is taken
   // there if the valids are still high. A master that was reset meanwhile
-  // has dropped them. An access taken after the core has entered reset is
-  // answered from WAIT_CORE with SLVERR.
+  // has dropped them. The core logic is still running at that edge even
+  // when core_up has fallen, and an access waiting for the core when the
+  // slave sees core_up low is answered from WAIT_CORE with SLVERR.
   assign write_taken = state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
   assign read_taken = state == READ_ACCEPT && s_axi_arvalid;
 

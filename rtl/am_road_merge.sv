@@ -9,6 +9,9 @@ module am_road_merge
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  // Falls on the first core_clk edge of a core reset, two edges before
+  // rst_n, and rises two edges before it
+  input  logic                   port_rst_n,
 
   // Slices
   input  logic [SLICES-1:0]       slice_road_valid,
@@ -166,11 +169,12 @@ module am_road_merge
   end
 
   // Output stage
-  // The port's valid and ready are gated by the reset register, so that
-  // road_valid falls on the first edge of a core reset, one edge ahead of
-  // the stage itself.
-  assign road_valid = output_valid && rst_n;
-  assign port_ready = road_ready && rst_n;
+  // The port's valid and ready are gated by the port's reset register, so
+  // that road_valid falls on the first edge of a core reset, three edges
+  // ahead of the stage itself, and no word is taken from the port meanwhile.
+  // When the gate rises the stage is in reset and empty.
+  assign road_valid = output_valid && port_rst_n;
+  assign port_ready = road_ready && port_rst_n;
 
   am_skid_buffer #(
     .WIDTH(32)

@@ -53,7 +53,11 @@ module am_top
   // Resets
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
-  logic core_reset_n;
+  logic core_reset_early_n;
+  logic core_reset_late_n;
+  logic slave_reset_n;
+  logic slave_late_reset_n;
+  logic road_reset_n;
   logic regs_reset_n;
   logic admit_reset_n;
   logic merge_reset_n;
@@ -76,29 +80,50 @@ module am_top
     .rst_sync_n(axi_rst_sync_n)
   );
 
+  // Core reset distribution
+  // The AXI slave and the road port's gate read copies that fall on the
+  // first core_clk edge after the pin falls. The core logic's copies run two
+  // core_clk stages later, so the slave has seen the reset at an axi_clk edge
+  // before the logic behind it enters reset: readies that it raised before
+  // seeing the reset take their access at the next axi_clk edge at the
+  // latest, while the core logic is still running. Counting the first
+  // core_clk edge after the pin falls as edge 1, the early copies fall at
+  // edge 1, the core logic's copies at edge 3, and the core logic takes its
+  // reset values at edges 4 and later. The slave also reads a late copy, so
+  // it takes nothing until the core logic has left reset; the road port needs
+  // none, since the merge holds its output empty while it is in reset.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_reset_early_n <= core_rst_sync_n;
+    core_reset_late_n <= core_reset_early_n;
+  end
+
   // One reset register per consumer
   // The die is about 700 um wide, so a single register cannot reach every
   // partition pin and the far end of each band in one cycle. Each copy is
   // placed beside its consumer, and keep stops synthesis from merging them.
   (* keep *)
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_rst_sync_n;
-    regs_reset_n <= core_rst_sync_n;
-    admit_reset_n <= core_rst_sync_n;
-    merge_reset_n <= core_rst_sync_n;
-    conv_reset_n <= core_rst_sync_n;
-    slice_reset_n <= {SLICES{core_rst_sync_n}};
+    slave_reset_n <= core_rst_sync_n;
+    slave_late_reset_n <= core_reset_late_n;
+    road_reset_n <= core_rst_sync_n;
+    regs_reset_n <= core_reset_late_n;
+    admit_reset_n <= core_reset_late_n;
+    merge_reset_n <= core_reset_late_n;
+    conv_reset_n <= core_reset_late_n;
+    slice_reset_n <= {SLICES{core_reset_late_n}};
   end
 
   always_ff @(posedge axi_clk) begin
     axi_reset_n <= axi_rst_sync_n;
   end
 
-  // A reset is read as data only from a register of a clock that is timed
-  // against the reader's: the AXI slave reads the core reset from this
-  // core_clk register, which is synchronous to axi_clk, never the
-  // synchronizer output, whose fall is asynchronous to both clocks.
-  assign core_up = core_reset_n;
+  // A reset is read as data only from registers of a clock that is timed
+  // against the reader's: the AXI slave reads the core reset from two
+  // core_clk registers, which are synchronous to axi_clk, never the
+  // synchronizer output, whose fall is asynchronous to both clocks. core_up
+  // falls with the early copy and rises with the late one.
+  assign core_up = slave_reset_n && slave_late_reset_n;
 
   // AXI slave
   logic        req_valid;
@@ -361,6 +386,7 @@ module am_top
   am_road_merge u_road_merge (
     .core_clk(core_clk),
     .rst_n(merge_reset_n),
+    .port_rst_n(road_reset_n),
     .slice_road_valid(slice_road_valid),
     .slice_road_ready(slice_road_ready),
     .slice_road_data(slice_road_data),

@@ -672,7 +672,9 @@ module am_top_tb;
   end
 
   // Readies and valids of a domain are low from the first rising edge of its clock after its reset
-  // pin falls. They are judged on the falling edge of core_clk, half a cycle after that edge. A pin
+  // pin falls, except that readies which the AXI slave raised at the first axi_clk edge after the
+  // core reset pin falls stay high until the second, where they can take their access while the core
+  // logic still runs. They are judged on the falling edge of core_clk, half a cycle after that edge. A pin
   // that is low from power-up never falls, so there they are judged from the fourth edge, once the
   // reset has passed the synchronizer and the registered reset.
   localparam int POWER_UP_EDGES = 3;
@@ -693,7 +695,7 @@ module am_top_tb;
         fail($sformatf("AXI handshake high in the AXI reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
-    if (!core_rst_n && core_low_axi_edges > (core_pin_fell ? 0 : POWER_UP_EDGES)) begin
+    if (!core_rst_n && core_low_axi_edges > (core_pin_fell ? 1 : POWER_UP_EDGES)) begin
       checks++;
       if (s_axi_awready || s_axi_wready || s_axi_arready)
         fail($sformatf("AXI ready high in the core reset (awready %0d wready %0d arready %0d)", s_axi_awready,

@@ -335,10 +335,169 @@
     read_check(address);
   endtask
 
+  // Core reset with an access waiting at an idle slave, in each phase of the two clocks
+  //
+  // A map write or read is presented one core cycle before the pin falls, with it or one cycle
+  // after it. The pin falls 200 ps after a rising edge of core_clk that is an axi_clk edge or after
+  // one that is not, and it stays low over four to seven rising edges. The bench cannot see the core
+  // logic's reset, so it takes the edges from the interface (Resets, Core reset alone). Counting the
+  // rising edges of core_clk from the first after the pin falls, the slave raises no ready from
+  // edge 2 and the core logic takes its reset values from edge 4. Counting from the first after the
+  // pin rises, the core logic is in reset through edge 5, and the readies and road_valid stay 0
+  // through it. No handshake may take place while the core logic is in reset. An access taken
+  // before that is answered with SLVERR (a read with zero data), and a write of it may or may not
+  // take effect; one taken after it is answered as the bench predicts and done. A read through the
+  // agent then checks the entry.
+  localparam int RESET_FIRST_EDGE = 4;
+  localparam int RESET_LAST_EDGE_AFTER_RISE = 5;
+  localparam int READY_LAST_RAISE_EDGE = 1;
+
+  task automatic present_access(bit write, bit [19:0] address, bit [31:0] entry);
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = entry;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+  endtask
+
+  task automatic check_core_reset_phases();
+    bit [19:0] address = map_address(2, 20);
+    string timings [3] = '{"with the pin", "one cycle ahead", "one cycle after the pin"};
+    watchdog_cycles = cycle + 12000;
+    for (int c = 0; c < 12; c++) begin
+      bit write = c[0];
+      bit axi_phase = c[1];
+      int timing = c / 4;
+      int low_edges = 4 + (c % 4);
+      bit [31:0] entry = map_entry(1, c + 1, 100 + 16 * c);
+      bit [31:0] previous = predicted_read(address);
+      bit taken = 0;
+      bit answered = 0;
+      bit [1:0] response = NO_RESPONSE;
+      bit [1:0] expected;
+      bit [31:0] data = '0;
+      bit [31:0] read_back;
+      int taken_edge = 0;
+      string kind = write ? "write" : "read";
+      string phase = axi_phase ? "a core-only" : "an axi_clk";
+      string label = $sformatf("core reset case %0d (map %s, pin falls after %s edge, valids %s, low over %0d edges)",
+                               c, kind, phase, timings[timing], low_edges);
+      axi_cycles(8);
+
+      // Edge 0 is an axi_clk edge in phase 0, and the pin falls 200 ps after it. Valids presented
+      // ahead rise 200 ps after edge -1, the others 200 ps after edge 0 or edge 1.
+      do begin
+        @(posedge core_clk);
+        #(200ps);
+      end while (axi_clk != (timing == 1 ? axi_phase : !axi_phase));
+      if (timing != 2)
+        present_access(write, address, entry);
+      if (timing == 1) begin
+        @(posedge core_clk);
+        #(200ps);
+      end
+      core_rst_n = 1'b0;
+
+      // Edge n after the fall; the pin rises 200 ps after edge low_edges
+      for (int n = 1; !answered && n <= low_edges + AXI_TIMEOUT; n++) begin
+        int after_rise;
+        bit logic_in_reset;
+        bit at_axi;
+        after_rise = n > low_edges ? n - low_edges : 0;
+        logic_in_reset = n >= RESET_FIRST_EDGE && after_rise <= RESET_LAST_EDGE_AFTER_RISE;
+        @(posedge core_clk);
+        at_axi = axi_clk;
+        if (at_axi && !taken && (write ? s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready
+                                       : s_axi_arvalid && s_axi_arready)) begin
+          taken = 1;
+          taken_edge = n;
+          checks++;
+          if (logic_in_reset)
+            fail($sformatf("%s: access taken at edge %0d after the pin fell, while the core logic is in reset", label,
+                           n));
+        end else if (at_axi && taken && (write ? s_axi_bvalid : s_axi_rvalid)) begin
+          answered = 1;
+          response = write ? s_axi_bresp : s_axi_rresp;
+          data = s_axi_rdata;
+        end
+        #(200ps);
+        if (n == 1 && timing == 2)
+          present_access(write, address, entry);
+        if (taken) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+        if (answered) begin
+          s_axi_bready = 1'b0;
+          s_axi_rready = 1'b0;
+        end
+        if (n == low_edges)
+          core_rst_n = 1'b1;
+        // What edge n set, judged 200 ps after it
+        if (after_rise <= RESET_LAST_EDGE_AFTER_RISE) begin
+          checks++;
+          if (road_valid)
+            fail($sformatf("%s: road_valid is 1 after edge %0d after the pin fell", label, n));
+          if (at_axi && n > READY_LAST_RAISE_EDGE && (s_axi_awready || s_axi_wready || s_axi_arready))
+            fail($sformatf("%s: ready raised at edge %0d after the pin fell (%0d after it rose), before the core logic has left reset",
+                           label, n, after_rise));
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+
+      checks++;
+      if (!taken || !answered) begin
+        fail($sformatf("%s: %s", label, taken ? "taken, never answered" : "never taken"));
+        continue;
+      end
+      $display("%s: taken at edge %0d after the pin fell, answered %s", label, taken_edge, response_name(response));
+      if (taken_edge < RESET_FIRST_EDGE) begin
+        if (response != SLVERR || data != 0)
+          fail($sformatf("%s: taken at edge %0d, before the core logic's reset: %s with %08h, expected SLVERR with 0",
+                         label, taken_edge, response_name(response), data));
+        if (write) begin
+          read_register(address, read_back);
+          checks++;
+          if (read_back != previous && read_back != entry)
+            fail($sformatf("%s: entry reads %08h after a write cut by the reset, expected %08h or %08h", label,
+                           read_back, previous, entry));
+          if (read_back == entry)
+            apply_write(address, entry);
+        end
+      end else begin
+        expected = predicted_response(address, write, entry, 4'hF);
+        if (response != expected)
+          fail($sformatf("%s: first access after the reset, taken at edge %0d after the pin fell: %s, expected %s", label,
+                         taken_edge, response_name(response), response_name(expected)));
+        else if (write && expected == OKAY)
+          apply_write(address, entry);
+        else if (!write && expected == OKAY && data != predicted_read(address))
+          fail($sformatf("%s: first read after the reset returned %08h, expected %08h", label, data,
+                         predicted_read(address)));
+      end
+      read_check(address);
+    end
+  endtask
+
   // Checks by run
   task automatic run_directed_checks();
     case (test_name)
-      "core_reset": check_number_alignment();
+      "core_reset": begin
+        check_core_reset_phases();
+        check_number_alignment();
+      end
       "backpressure": begin
         check_full_lane_fifo();
         check_held_release();

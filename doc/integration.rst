@@ -21,12 +21,9 @@ Where the figures come from
 ---------------------------
 
 Every figure in this note comes from R34 unless it is marked otherwise.
-R34 is a ``make signoff`` of both outlines at commit ``00a8b0b``. It is the
-first run to lay out the narrowed outline with the reworked RTL of the AXI
-slave and of the reset distribution, and with the partitions' SDCs
-derating the SRAMs by 1.10 on their setup and hold checks as well as on
-their delays. All 33 steps passed, so every level of both outlines gave
-SIGNOFF PASS and our own checks passed with them.
+R34 is a ``make signoff`` of both outlines at commit ``00a8b0b``. All 33
+steps passed, so every level of both outlines gave SIGNOFF PASS and our own
+checks passed with them.
 
 *Runs* lists every run.
 
@@ -185,9 +182,10 @@ Resets and power-up
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, and each
 is synchronized in its own domain. The chip may drive them from any source,
 since the pins have no timing relation to either clock. A pin must stay low
-over at least one rising edge of its own clock, and the domain runs again
-from the third rising edge after the pin rises. *Prudhoe-AM interface*,
-section Resets, gives the cycle of each output.
+over at least one rising edge of its own clock. After the pin rises the AXI
+domain runs again from the fourth rising edge of ``axi_clk`` and the core
+domain from the sixth rising edge of ``core_clk``. *Prudhoe-AM interface*,
+section Resets, gives the edge of each output.
 
 .. table:: What each reset does alone
 
@@ -198,8 +196,9 @@ section Resets, gives the cycle of each output.
                   ``THRESHOLD`` 5). Lanes, FIFOs, event buffers and admission are
                   emptied, and a running clear stops part-way. ``road_valid`` is 0
                   and stubs are ignored. ``s_axi_awready``, ``s_axi_wready`` and
-                  ``s_axi_arready`` are 0, and an access that the slave had accepted
-                  and not yet answered is answered with SLVERR.
+                  ``s_axi_arready`` are 0 once the slave has seen the reset, and no
+                  access is taken while the core logic is in reset. An access not
+                  answered by the first ``axi_clk`` edge is answered with SLVERR.
    ``axi_rst_n``  The AXI slave returns to idle and drops any response in progress.   The whole core domain
                   An access that it had accepted is still completed by the core side.
                   The three readies are 0, and stay 0 afterwards until the core side
@@ -287,8 +286,7 @@ and budget its own drop separately.
      - 1.11% (7.8 mV)
 
 The block's 280.7 mW is about 0.40 A in each rail, and 277.4 mW of it is
-drawn in the partitions. The base slice's drop has been 0.63% since R33,
-against 0.47% in R26. Power and drop are estimates (see `Estimates`_).
+drawn in the partitions. Power and drop are estimates (see `Estimates`_).
 
 Port budgets
 ------------
@@ -371,9 +369,7 @@ partition's chains lie below that partition.
 
 That is 16,701 flip-flops in all. The longest chain has 209, so a load takes
 2.09 us at 100 MHz. The flow cuts each domain's flip-flops into chains of
-balanced length by count. Chain 6 has had 100 flip-flops since the rework
-of the AXI slave and the resets added one to the top's ``axi_clk`` domain
-(R26 had 99). ``tests/scan/scan_shift.tcl`` pushes a pattern through every
+balanced length by count. ``tests/scan/scan_shift.tcl`` pushes a pattern through every
 chain of each level's final netlist, and it passes at every level of both
 outlines.
 

@@ -209,13 +209,12 @@ converter discards all six layers until they are aligned on one event:
    numbers recorded then, including end words that any layer receives in
    that cycle, compared modulo 256 relative to layer 0 as signed 8-bit
    differences. Every layer is then inside an event before ``E``.
-3. Each layer goes on discarding up to and including its first end word
-   numbered ``E - 1`` or later since alignment started, one received while
-   the numbers were recorded included (a signed 8-bit compare), and forwards
-   everything from there on. An end word received while the numbers were
-   recorded can qualify only when upstream numbering steps backwards. Such a
-   layer forwards at once, and the event that it forwards is flagged as a
-   mismatch.
+3. Each layer goes on discarding until the latest end word that it has
+   discarded since alignment started is numbered ``E - 1`` or later (a
+   signed 8-bit compare), and forwards every word after it. The words that
+   arrive in the cycle in which ``E`` is found are already judged against
+   ``E``. Only upstream numbering errors can make a layer forward from that
+   cycle, and the event that it forwards is then flagged as a mismatch.
    ``STATUS.ALIGNED`` is 0 after a core reset and after each rise of
    ``ENABLE``, and becomes 1 when the first forwarded word reaches the top.
    When ``ENABLE`` rises during a stop, a word of the stopping event that
@@ -530,53 +529,68 @@ Resets
 
 Each reset is asynchronous at the port and active low. A pin must stay low
 over at least one rising edge of its own clock. The reset is synchronized in
-its own domain and distributed as a registered synchronous reset. The ready
-and valid outputs of the domain fall on the first rising edge of its clock
-after the pin falls, the rest of its logic one edge later, and the logic
-resumes on the third rising edge after the pin rises.
+its own domain and distributed as a registered synchronous reset. Below,
+edge 1 is the first rising edge of the named clock after the pin falls, or
+after it rises.
 
 Core reset alone (``core_rst_n`` low):
 
 * Event processing stops and every register of the core domain returns to
   its reset value, ``ENABLE`` to 0 and ``THRESHOLD`` to 5. Lanes, FIFOs,
   buffers and admission state are emptied.
-* ``road_valid`` is 0 during the reset and the stub ports are ignored.
+* The core logic takes its reset values from ``core_clk`` edge 4 after the
+  pin falls. After the pin rises it is in reset through ``core_clk`` edge 5
+  and runs from edge 6.
+* ``road_valid`` is 0 from ``core_clk`` edge 1 after the pin falls through
+  edge 5 after it rises, and rises again with the first road word after
+  that. The stub ports are ignored while the core logic is in reset.
 * SRAM contents are kept.
 * A clear in progress stops. The clear zeroes rows 0 to 255 of every map and
   bank, one row a cycle, the maps one row behind the banks, so the rows below
   the one it had reached read zero and the others keep their contents. For
   example, after a core reset in mid-clear, rows from 94 in the maps and from
   95 in the banks keep their contents. Software must issue the clear again.
-* The slave raises no ready once it has seen the reset, so
-  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the
-  second rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core
-  logic has left reset and has no access outstanding.
-* An AXI access that the slave had accepted and not yet answered is answered
-  with SLVERR. If it was a write, it may or may not have taken effect. An
-  access taken after the core logic had entered reset, at the latest on that
-  second edge, never reaches the core and has no effect.
+* The slave sees the reset at the first rising edge of ``axi_clk`` after
+  ``core_clk`` edge 1, that is at ``core_clk`` edge 2 or 3, and raises no
+  ready from then on. Readies that it raised before, at ``core_clk`` edge 1
+  at the latest, fall at the next ``axi_clk`` edge, where they take the
+  access if its valids are still high. So ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` are 0 from the second rising edge
+  of ``axi_clk`` after ``core_rst_n`` falls, every access is taken by
+  ``core_clk`` edge 3, before the core logic enters reset, and none is taken
+  while it is in reset. After the pin rises the slave raises a ready
+  again at the first ``axi_clk`` edge from ``core_clk`` edge 6 at which it
+  has no access outstanding, so the first access after the reset is taken
+  at ``core_clk`` edge 8 or later.
+* An AXI access that the slave had accepted and had not answered by the
+  first rising edge of ``axi_clk`` after ``core_rst_n`` falls is answered
+  with SLVERR. An access answered on that edge can be answered OKAY, with
+  the effect or data of the access that the core side completed. A write
+  answered with SLVERR may or may not have taken effect.
 
 AXI reset alone (``axi_rst_n`` low):
 
 * The slave returns to idle and every response in progress is dropped. The
   core keeps running and its registers keep their values.
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+  and ``s_axi_rvalid`` are 0 from ``axi_clk`` edge 1 after the pin falls,
+  and the slave's state takes its reset values from edge 2. After the pin
+  rises the slave is in reset through ``axi_clk`` edge 3 and runs from
+  edge 4.
 * An access that the slave had accepted is completed by the core side (a
   write takes effect), and its response is discarded.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay 0 during
-  the reset, and afterwards until the core side has no access outstanding.
-  ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 during the reset.
+* The readies stay 0 during the reset, and afterwards until the core side
+  has no access outstanding.
 
-No port accepts a transfer while the logic behind it is in reset, with one
-exception: readies that the slave raised just before a core reset can still
-take an access on the next ``axi_clk`` edge, as described under Core reset
-alone.
+No port accepts a transfer while the logic behind it is in reset.
 
 Partition ports
 ---------------
 
 Every partition port is registered at the partition's edge, except the clock,
 the reset, scan and the slice number. The partitions' ``core_rst_n`` is the
-top's synchronized reset, registered in the top, and acts synchronously.
+top's synchronized reset after three ``core_clk`` registers of the top, the
+core logic's copy, and acts synchronously.
 
 ``am_converter``
 ~~~~~~~~~~~~~~~~

@@ -467,30 +467,38 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` are synchronized in the top, each in its own
 domain, by synchronizers behind a wrapper. They are the only flip-flops with
 an asynchronous reset, because ASAP7 has no scan flip-flop with one, and they
-are kept off the scan chains. Each synchronizer output drives only
-registered copies of the reset on its own clock, one for each consumer, and
-the partitions get theirs as a synchronous reset on their ``core_rst_n``.
+are kept off the scan chains. Each synchronizer output drives only plain
+registers of its own clock. The AXI synchronizer drives the slave's copy.
+The core synchronizer drives two early copies, one for the AXI slave and one
+for the road port, and a chain of two registers whose output drives the core
+logic's copies, one for each consumer: the registers, admission, the road
+merge, the converter and each slice, which gets its copy as a synchronous
+reset on its ``core_rst_n``.
 
-Every other register reads a reset from a register of its own clock, or from
-a register of a clock that is timed against its own, because the
-synchronizer output falls asynchronously to both clocks. The AXI slave
-therefore reads the core reset from a ``core_clk`` copy, which is synchronous
-to ``axi_clk``. The AXI ready and valid outputs are gated by the AXI copy,
-and ``road_valid`` by the road merge's copy. These outputs therefore fall on
-the first rising edge of that reset's clock after its pin falls, one edge
-ahead of the logic behind them. The core copy does not gate the AXI readies,
-because it launches on the ``core_clk`` edge one cycle before the
-``axi_clk`` edge that captures them, which leaves no time for the 940 ps
-outside. The slave stops raising them once it sees that copy low, so readies
-raised just before a core reset can still take one access, which is answered
-with SLVERR without reaching the core. What each reset does at the ports is
-specified in the interface.
+Every other register reads a reset from a register of its own clock, or from a
+register of a clock that is timed against its own, because the synchronizer
+output falls asynchronously to both clocks. The AXI ready and valid outputs
+are gated by the AXI copy, and ``road_valid`` (with the road merge's use of
+``road_ready``) by the road port's early copy, so these outputs fall on the
+first rising edge of that reset's clock after its pin falls. The core copy
+cannot gate the AXI readies, because it launches on the ``core_clk`` edge one
+cycle before the ``axi_clk`` edge that captures them, which leaves no time for
+the 940 ps outside. The AXI slave therefore reads the core reset as the AND of
+its early copy and a late copy beside it, taken from the same chain as the
+core logic's copies. That AND falls on the first ``core_clk`` edge after the
+pin falls and rises with the core logic's copies. It stops raising readies at
+the first ``axi_clk`` edge at which it sees the reset low, and readies raised
+before that take their access at the next ``axi_clk`` edge at the latest. The
+core logic's copies fall two ``core_clk`` edges after the early ones, so that
+access is taken while the core logic still runs and no access is taken while
+it is in reset. What each reset does at the ports, edge by edge, is specified
+in the interface.
 
 The lane's registers behind its clock gate need gated clock edges to reset.
 The gate's enable therefore includes the lane's registered reset, so the gate
 opens for a reset whatever the registers held at power-up. At the shortest
 pulse that the interface allows, with the pin low over one rising edge, the
-synchronizer, the top's register and the slice's register keep the lane's
+synchronizer, the top's registers and the slice's register keep the lane's
 reset high for three ``core_clk`` edges, and the gate passes all three. The
 four-state check counts these edges in every lane.
 

@@ -727,6 +727,28 @@ Overflow and DRC are given once a run reaches global and detailed routing.
      - 0
      - 0 router, 0 DRC beyond stock
      - 87.0%, 86.6% with the partitions
+   * - R35
+     - ``7123785``
+     - ``am_converter``, ``am_slice``, ``am_slice`` narrowed
+     - from an empty build folder; SIGNOFF PASS (27, 28 and 28 passed,
+       lock not applicable in the clone)
+     - +11.1, +7.6, +13.1 (func SS)
+     - 0.0
+     - +16.0, +16.8, +15.6 (FF)
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 56.2%, 52.1%, 56.2%
+   * - R35
+     - ``7123785``
+     - ``am_top``, ``am_top`` narrowed
+     - ``8_vt``, core reset two edges later in the core logic: SIGNOFF PASS
+       (28 and 30 passed); flat timing PASS in both outlines
+     - +23.6, +26.4 (func SS)
+     - 0.0
+     - +18.2, +22.1 (FF); flat +16.0, +15.6
+     - 0
+     - 0 router, 0 DRC beyond stock
+     - 87.0%, 86.6% with the partitions
 
 Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r03-top-placement.rst``, ``r04-mutants.rst``,
@@ -749,4 +771,5 @@ Records: ``r01-first-synthesis.rst``, ``r02-partition-placement.rst``,
 ``r30-make-signoff-view-limits.rst``,
 ``r31-constant-output-buffers.rst``,
 ``r32-make-signoff-slower-machine.rst``,
-``r33-axi-reset-mend-and-sram-check-derate.rst``, ``r34-both-outlines-signed-off.rst``.
+``r33-axi-reset-mend-and-sram-check-derate.rst``, ``r34-both-outlines-signed-off.rst``,
+``r35-make-signoff-from-empty.rst``.
